@@ -135,9 +135,16 @@ Resets
 ------
 
 ``rst_n`` must stay low for at least 32 ``clk`` cycles and ``presetn`` for at
-least 4 ``pclk`` cycles. Each is synchronized in its own domain. During a
-core reset ``tone_ready``, ``llr_ready`` and ``eq_valid`` are low, and they
-rise no earlier than one cycle after the logic behind them leaves reset. After
+least 4 ``pclk`` cycles. Each is synchronized in its own domain, with an
+asynchronous assert and a release after three edges (two for ``presetn``).
+
+When ``rst_n`` falls between edges 0 and 1, ``tone_ready``, ``llr_ready`` and
+``eq_valid`` are low from edge 2 on, and the logic behind them is reset at edge
+3. A beat taken at edge 1 or 2 is taken by logic that is not yet in reset, and
+is then lost with the rest of the core's state. After ``rst_n`` rises, the
+logic leaves reset one edge before the handshake registers, so the first beat
+can be taken one cycle after the logic runs. ``apb_pready`` follows
+``presetn`` in the same way on ``pclk``. After
 ``rst_n`` the buffers are free and the passes idle; H and the coefficients keep
 their contents, so a new packet starts with a packet fill. ``presetn`` resets
 the registers above to their reset values and leaves the core running.

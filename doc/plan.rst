@@ -245,7 +245,7 @@ buffers (X0, X1), each with the states free, filling, full and in use.
 
 * The tone input fills the free Y buffer, lowest index first. ``tone_first``
   restarts the fill at slot 0. A tone without ``tone_first`` while no fill is
-  open is taken and dropped, and counted in ``STATUS``. The buffer is full after
+  open is taken and dropped. The buffer is full after
   slot 1023.
 * The mapper fills the free X buffer, X0 first, then alternating. A free
   buffer is first cleared (256 cycles, four banks at once), so the mapper never

@@ -1,0 +1,156 @@
+ICE design review
+=================
+
+The plan was reviewed before design work by readers who had no part in it and
+worked only from the requirements and the plan. Each fault below was shown
+with a concrete failing case. A second round of cases came later, also from
+reading the plan; those rows start with S. The table keeps each fault, the fix
+that the specification now carries, and the test or run that covers it.
+Where a cover has not run yet, the last column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - First iteration of a data symbol, data tones unknown: an update that
+       rebuilds H from (e + A) conj(x) w writes H = 0 on the 884 occupied
+       tones more than 3 tones from a pilot, and every later symbol fails.
+     - serious
+     - The update is a correction. The smoother filters e conj(x) w and
+       adds it to the old H of the centre tone, so a tone without known or
+       decoded neighbours keeps its H.
+     - Bench run ``pilots`` (one pilot-only iteration, H read back away from
+       and near the pilots, outputs against the model).
+   * - R2
+     - 4096-QAM, 4 streams, 4 lanes, tone-ordered equalization: the last
+       codeword completes near the end of the pass and the symbol needs
+       18,814 cycles against 18,360.
+     - serious
+     - Equalization runs in LDPC tone-mapper order over the 980 data tones,
+       and the first update pass visits only the 112 pilot neighbourhoods.
+       Passes take 12,488 cycles at 4 lanes, leaving about 5,800 for the
+       decoder.
+     - Bench run ``workload`` at the symbol rate with a 2,000-cycle decoder
+       model; ``FIGURE iteration_cycles`` and ``lanes`` for the locked goal.
+   * - R3
+     - First data symbol at 4096-QAM and 4 streams: codeword 24 ends in the
+       next symbol, so 8 tones get no LLRs and the second update pass reads
+       stale or unwritten soft symbols.
+     - serious
+     - Every soft-symbol buffer is cleared to mean 0 and variance 128 before
+       the mapper fills it, and pilots are sent with every fill.
+     - Bench run ``straddle`` (H and outputs against the model).
+   * - R4
+     - BPSK, one stream, LLR beat 25: with X banked by tone mod 4, 8 of the
+       16 tones fall in one bank and the last write lands at cycle 16
+       against the 12-cycle bound.
+     - serious
+     - X is banked by data index d, bank (d div 20 + d mod 20) mod 4, so a
+       beat puts at most 4 tones in a bank and four banks are written in one
+       cycle.
+     - Mapper assertion on every completed tone; bench run ``mods`` with every
+       modulation at 1 to 4 streams and beat 25 of BPSK.
+   * - R5
+     - ``rst_n`` falls just after an edge with ``tone_valid`` high: the
+       source sees ``tone_ready`` and counts the beat, while the input
+       register is reset at that edge and the tone is lost. The same holds
+       for ``llr_ready`` and ``apb_pready``.
+     - serious
+     - The handshake registers enter reset one edge before the logic behind
+       them and leave it one edge after.
+     - Bench runs ``core_reset`` and ``apb_reset`` (resets in every phase of
+       mid-traffic transfers, an access in the first cycle after each reset).
+   * - R6
+     - An equalization pass runs with ``eq_ready`` low for 10 us and
+       ``presetn`` pulses: the plan stopped the core at the end of the pass,
+       which never comes, so no minimum APB reset length existed.
+     - serious
+     - ``presetn`` acts on the ``pclk`` domain only. The core copies its
+       settings at the start of each pass and the busy bit is synchronized,
+       so it is right from the first access after the reset.
+     - Bench run ``apb_reset`` (``presetn`` mid-pass with ``eq_ready`` low,
+       busy read and a write in the first cycle after, both resets at their
+       minimum length from a random start state).
+   * - R7
+     - ``eq_ready`` going 1, 0, 1 with ``eq_valid`` high: if ``eq_ready``
+       only fed a register, a beat is dropped or sent twice.
+     - minor
+     - ``eq_ready`` acts in its own cycle on the output registers' load
+       enable and the FIFO read, with its pin beside those registers.
+     - Bench run ``stalls`` (random ``eq_ready`` against the model's stream);
+       sign-off timing of the ``eq_ready`` path in both revisions.
+   * - R8
+     - 12,000 um2 of standard cells give a 3:2 core 362 um wide, but two
+       bands of 16 macros with 12 um channels need 363.5 um.
+     - minor
+     - Channel width = (core width - 267.5 um) / 8, at least 8 um.
+     - ``scripts/check_floorplan.py`` in CI (macro places, channel widths,
+       utilization).
+   * - R9
+     - Placement, tree and repair add 15%: 4 lanes place about 92,000 and 3
+       lanes about 74,750, so the nearest-size rule picks 3 lanes, which
+       gives one iteration a symbol.
+     - minor
+     - ``LANES`` is chosen from a trial placement's instance count, and the
+       throughput goal holds at any ``LANES``.
+     - Run records of the first synthesis and placement with the counts.
+   * - R10
+     - The SRAM Liberty files are in ns and pF; a tool that takes its units
+       from the first library read would read a 740 period as 740 ns.
+     - minor
+     - The standard-cell Liberty is read first in every tool, and SRAM
+       figures are quoted in ns.
+     - Synthesis and layout logs show the time unit; sign-off's sdc and
+       slack checks.
+   * - S1
+     - Nothing clears H between packets. With old H alternating +1 and -1
+       from tone to tone and a true channel of 1, one training pass gives
+       2.14 and -0.14 on neighbouring tones, because only the smooth part of
+       the old contents is removed.
+     - serious
+     - A packet fill (fill type 3) starts a packet. Its update pass takes
+       the old H as zero in the residual and in the final sum.
+     - Model test ``tests/test_model.py`` (old H alternating, then one
+       packet fill); bench runs start every packet with a packet fill.
+   * - S2
+     - Four-stream training with orthogonal signs and taps summing to 1
+       gives H four times too large, because the correction gain ignores the
+       number of streams.
+     - serious
+     - The correction is scaled by G = 1/``NSS`` (256, 128, 85, 64 at scale
+       2^8), which equals the sum of abs(x(s))^2 for unit-modulus known
+       symbols.
+     - Model test against a known channel for 1 to 4 streams; bench run
+       ``pilots`` checks trained H against the model.
+   * - S3
+     - The write-lag rule fails where the visited tones are not contiguous:
+       between pilot groups 68 tones apart, and across the DC gap, the write
+       and the read fall on the same H bank in every cycle.
+     - serious
+     - The smoother's four-word write queue defers any write whose bank is
+       read in the same cycle, throughout every pass. The read wins.
+     - Smoother assertion that the queue never overflows, in every bench run
+       with update passes (pilot and full).
+   * - S4
+     - Nothing ends a fill when a codeword runs into the next symbol: a
+       sequencer that waits for 980 tones hangs, and a partial tone stays in
+       the assembly register.
+     - serious
+     - An end-of-fill beat (tag bit 7) gives the fill type and the symbol
+       end bit, drops a partial tone, resets the mapper's counts and hands
+       the buffer to the sequencer.
+     - Bench run ``straddle`` (fill 8 tones short, with a partial tone).
+   * - S5
+     - Reading Y and X a tone ahead puts the first operand read 4 cycles
+       before the first H read, so the equalizer path is 26 cycles against
+       24.
+     - minor
+     - Y and X are read once, in the cycle of the tone's first H read, and
+       the bound is measured from the earliest operand read.
+     - Equalizer assertion on every tone in every bench run.
