@@ -48,7 +48,9 @@ Runs
 Run                     What it shows
 ======================  ======================================================================
 ``test=workload``       packet and three training symbols, then data symbols at 4096-QAM and 4
-                        streams with two iterations, tones at the symbol rate (18,360 cycles)
+                        streams, tones at the symbol rate (18,360 cycles), with as many
+                        iterations a symbol as ``LANES`` allows (one at 2 and 3 lanes, two at
+                        4 and 5)
                         and a decoder model of 2,000 cycles; prints ``FIGURE
                         iteration_cycles``, ``FIGURE lanes`` and checks that no symbol falls
                         behind (R2); gives the activity for power

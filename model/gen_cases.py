@@ -3,6 +3,7 @@
 import argparse
 import math
 import os
+import re
 import sys
 
 import numpy as np
@@ -12,6 +13,18 @@ import ice_model as ice  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
+PACKAGE = os.path.join(ROOT, "rtl", "ice_pkg.sv")
+
+
+def package_lanes():
+    with open(PACKAGE) as handle:
+        match = re.search(r"^\s*parameter\s+int\s+LANES\s*=\s*(\d+)\s*;", handle.read(), re.MULTILINE)
+    if not match:
+        sys.exit(f"no LANES parameter in {PACKAGE}")
+    return int(match.group(1))
+
+
+LANES = package_lanes()
 
 P_MATRIX = np.array([[1, -1, 1, 1],
                      [1, 1, -1, 1],
@@ -23,6 +36,9 @@ SYMBOL_CYCLES = 18360
 DECODER_CYCLES = 2000
 KNOWN_HIGH = 31
 KNOWN_LOW = -32
+
+# workload iterations per data symbol, before the schedule check
+WORKLOAD_ITERATIONS = {2: 1, 3: 1, 4: 2, 5: 2, 6: 3}
 
 # COEFFICIENT SETS (taps in Q1.14, shift)
 COEF_SETS = {
@@ -157,13 +173,13 @@ def end_beat(fill_type, symbol_end):
 class Case:
     def __init__(self, seed, symbol_rate=False):
         self.rng = np.random.default_rng(seed)
-        self.model = ice.IceModel()
+        self.model = ice.IceModel(LANES)
         self.symbol_rate = symbol_rate
         self.apb = []
         self.tones = []
         self.llr = []
         self.fills = []
-        self.hcheck = []
+        self.hcheck = []  # H words, read from the model when the files are written
         self.notes = []
 
     # set-up
@@ -202,8 +218,7 @@ class Case:
 
     def check_h(self, slot, antenna):
         assert ice.X_INDEX[slot] >= 0, f"slot {slot} is never written"
-        word = 4 * slot + antenna
-        self.hcheck.append((word, self.model.h_word(word)))
+        self.hcheck.append(4 * slot + antenna)
 
     # common sequences
     def training(self, h, nss, sigma2, sequence):
@@ -222,21 +237,26 @@ class Case:
         return beats_of(llrs, rng=rng, short_every=short_every)
 
     def data_symbol(self, h, nss, mod, sigma2, points=ice.DATA_TONES, config=None,
-                    short_every=0):
-        """Pilot fill, then a data fill gated on the first codeword of the pilot fill's output."""
+                    short_every=0, iterations=2):
+        """One iteration is a data fill of pilot beats alone. More start with a pilot fill,
+        and each data fill is gated on the first codeword of the previous fill's output."""
         symbol = data_symbol(self.rng, nss, mod)
         self.send_symbol(receive(self.rng, h, symbol.x, sigma2))
 
         pilot_beats = beats_of(known_llrs(symbol.pilot_values()), pilot=True)
+        if iterations == 1:
+            self.send_fill(pilot_beats + [end_beat(ice.FILL_DATA, 1)], config=config)
+            return symbol
         entry = self.send_fill(pilot_beats + [end_beat(ice.FILL_PILOT, 0)], config=config)
 
         bits = nss * ice.point_bits(mod)
         codeword_tones = -(-CODEWORD_BITS // bits)
-        gate = entry["first_beat"] + codeword_tones * ((nss + 1) // 2)
-        beats = list(pilot_beats)
-        beats += self.data_llr_beats(symbol, points, short_every)
-        beats.append(end_beat(ice.FILL_DATA, 1))
-        self.send_fill(beats, gate=gate)
+        codeword_beats = codeword_tones * ((nss + 1) // 2)
+        for number in range(1, iterations):
+            beats = list(pilot_beats)
+            beats += self.data_llr_beats(symbol, points, short_every)
+            beats.append(end_beat(ice.FILL_DATA, int(number == iterations - 1)))
+            entry = self.send_fill(beats, gate=entry["first_beat"] + codeword_beats)
         return symbol
 
     # output
@@ -250,7 +270,7 @@ class Case:
                                for reconfigure, config, beats, gate in self.fills]),
             "eq.hex": (17, [(last << 64) | data for last, data in eq]),
             "apb.hex": (16, [(address << 32) | data for address, data in self.apb]),
-            "hcheck.hex": (35, [(word << 128) | value for word, value in self.hcheck]),
+            "hcheck.hex": (35, [(word << 128) | self.model.h_word(word) for word in self.hcheck]),
         }
         counts = [len(tables[name][1]) for name in
                   ("tones.hex", "llr.hex", "fills.hex", "eq.hex", "apb.hex", "hcheck.hex")]
@@ -266,8 +286,10 @@ class Case:
 # CYCLE ESTIMATE
 
 
-def estimate_cycles(case, lanes=4):
-    """Rough duration of a case at no back-pressure, for sizing only."""
+def estimate_cycles(case, lanes=None):
+    """Rough duration of a case at no back-pressure, for sizing only. Also gives the least
+    margin between a symbol's last pass and the next symbol's tones at the symbol rate."""
+    lanes = lanes or LANES
     pclk_ratio = 5000 / 740
     start = int(len(case.apb) * 4 * pclk_ratio)
     update_drain = 40
@@ -279,6 +301,7 @@ def estimate_cycles(case, lanes=4):
     x_release = [start, start]
     eq_times = []
     symbol_index = 0
+    slack = None
 
     def symbol_done(index):
         while len(symbol_ready) <= index:
@@ -315,7 +338,10 @@ def estimate_cycles(case, lanes=4):
         if entry["fill"].symbol_end:
             symbol_release.append(passes_end)
             symbol_index += 1
-    return passes_end + int(len(case.hcheck) * 20 * pclk_ratio)
+            if case.symbol_rate:
+                margin = symbol_done(symbol_index) - passes_end
+                slack = margin if slack is None else min(slack, margin)
+    return passes_end + int(len(case.hcheck) * 20 * pclk_ratio), slack
 
 
 # CASES
@@ -326,13 +352,25 @@ def ltf_sequence(rng):
 
 
 def case_workload():
+    iterations = WORKLOAD_ITERATIONS[LANES]
+    case = workload(iterations)
+    if iterations > 2 and estimate_cycles(case)[1] < 0:
+        iterations = 2
+        case = workload(iterations)
+    plural = "s" if iterations > 1 else ""
+    case.notes.append(f"{iterations} iteration{plural} per data symbol at {LANES} lanes, "
+                      f"about {estimate_cycles(case)[1]} cycles of margin a symbol")
+    return case
+
+
+def workload(iterations):
     case = Case(1, symbol_rate=True)
     nss, mod, sigma2 = 4, 6, 2.5e-4
     case.setup(nss, mod, 5, round(sigma2 * 4096), [5])
     h = make_channel(case.rng, [0, 2, 5, 9], [1, 0.5, 0.25, 0.12])
     case.training(h, nss, sigma2, ltf_sequence(case.rng))
     for _ in range(3):
-        case.data_symbol(h, nss, mod, sigma2)
+        case.data_symbol(h, nss, mod, sigma2, iterations=iterations)
     for slot, antenna in ((12, 0), (300, 1), (509, 2), (700, 3), (1011, 0)):
         case.check_h(slot, antenna)
     return case
@@ -510,7 +548,7 @@ def main():
         passes = len(case.model.pass_log)
         print(f"{name:11s} tones {len(case.tones):6d}  llr {len(case.llr):6d}  fills {len(case.fills):3d}"
               f"  passes {passes:3d}  eq {len(case.model.eq_beats):6d}  hcheck {len(case.hcheck):3d}"
-              f"  about {estimate_cycles(case):7d} cycles at 4 lanes")
+              f"  about {estimate_cycles(case)[0]:7d} cycles at {LANES} lanes")
         for note in case.notes:
             print(f"{'':11s} {note}")
 
