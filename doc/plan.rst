@@ -117,7 +117,10 @@ data tones of a training or packet fill) is also taken as BPSK with zero
 variance, whatever ``MOD`` says.
 
 The mapper counts constellation points of data beats from q = 0, and pilots
-from p = 0, starting at the first beat of a fill. A tone is written when the
+from p = 0, starting at the first beat of a fill. The known bit of the fill's
+first data beat holds for the whole fill. A count above 16 is taken as 16. A
+pilot beat that arrives while a data point or tone is partly gathered drops
+that partial point or tone, and the same holds the other way round. A tone is written when the
 LLRs of all its streams have arrived. The end-of-fill beat drops a partially
 gathered tone, resets both counts and hands the buffer to the sequencer.
 Points past q = 979 and pilots past p = 15 are dropped.
@@ -206,7 +209,7 @@ d(q)), and sends the ``NSS`` streams of each tone. For each antenna r and
 stream s, with A and e as above (H0 = H):
 
 * g(r,s) = sat(e(r) + A(r,s), 18), for I and Q
-* b(r,s) = (rs(H_I g_I + H_Q g_Q, 12), rs(H_I g_Q - H_Q g_I, 12))
+* b(r,s) = (sat(rs(H_I g_I + H_Q g_Q, 12), 22), sat(rs(H_I g_Q - H_Q g_I, 12), 22))
 * p(r,s) = rs(H_I^2 + H_Q^2, 12)
 * Z(s) = sum over r of b(r,s); N(s) = sum over r of p(r,s)
 
@@ -227,7 +230,8 @@ evenly over the antennas:
   5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 15
 * SINR = usat(Lg(N) - Lg(D) + 64, 8); 255 when D = 0
 
-With N(s) = 0, z = 0 and SINR = 0.
+With N(s) = 0, z = 0 and SINR = 0, whatever D is. The saturation of b only
+acts when H and g both sit at their negative limits.
 
 Output beats
 ~~~~~~~~~~~~
@@ -306,7 +310,9 @@ soft symbols X         8       buffer b, index d: bank = (d div 20 + d mod 20)
                                mod 4, address = d div 4
 coefficients C         2       set (0 to 127) at address set; macro 0 holds
                                tap0 ... tap3, macro 1 tap4 ... tap6 and the
-                               shift word (sh = bits [3:0])
+                               shift word; tap i of a macro is bits
+                               [16i+15:16i], and sh is bits [51:48] of
+                               macro 1
 =====================  ======  ================================================
 
 Macros are placed in facing pairs that are never read in one cycle (Y0 and Y1
@@ -376,3 +382,24 @@ request and acknowledge. In ``shift`` mode both clocks run at 10 ns.
 ``test_mode`` holds the reset synchronizer outputs released and makes every
 clock gate transparent. ``scan_en`` is the clock gates' test enable. Sixteen
 scan chains (15 on ``clk``, one on ``pclk``) are stitched after placement.
+
+Known limits
+------------
+
+These follow from the arithmetic above and are kept, with their figures, as
+open weaknesses of the method rather than faults of the RTL.
+
+* Three-stream training does not converge in the four training symbols,
+  because four real +-1 symbols cannot be orthogonal in three dimensions. With
+  G = 85 the training leaves up to 13.6% of the channel uncorrected (H error
+  about -15 dB against -34 dB at four streams). A three-stream packet should
+  be trained with ``NSS`` = 4, where stream 3 estimates to zero.
+* Taking c = 0 off the visited set makes the three tones next to each segment
+  end (k = +-3, +-500) train to 10/16, 13/16 and 15/16 of the channel with a
+  triangular tap set.
+* The bit-wise variance differs from the exact one when the sign bit is
+  unsure (0.8 against 0.2 or 1.8 for 16-QAM). Using the exact variance gained
+  0.8 dB on the estimate in the model.
+* At ``LANES`` = 5 and 6 the smoother writes more than one H word a cycle.
+  It has two write ports there, but ``ice_memories`` has one, so those sizes
+  are not built. ``LANES`` 2 to 4 are complete.
