@@ -1,0 +1,9 @@
+# SYNTHESIS
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>&1)
+# $(1) netlist, $(2) report folder, $(3) constraints, $(4) sources
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4)
+
+# LAYOUT
+LAYOUT_VERSION := $(shell laypnr --version 2>&1)
+# $(1) stage script
+layout = laypnr -exit $(1)
