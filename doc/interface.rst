@@ -138,13 +138,18 @@ Resets
 least 4 ``pclk`` cycles. Each is synchronized in its own domain, with an
 asynchronous assert and a release after three edges (two for ``presetn``).
 
-When ``rst_n`` falls between edges 0 and 1, ``tone_ready``, ``llr_ready`` and
-``eq_valid`` are low from edge 2 on, and the logic behind them is reset at edge
-3. A beat taken at edge 1 or 2 is taken by logic that is not yet in reset, and
-is then lost with the rest of the core's state. After ``rst_n`` rises, the
-logic leaves reset one edge before the handshake registers, so the first beat
-can be taken one cycle after the logic runs. ``apb_pready`` follows
-``presetn`` in the same way on ``pclk``. After
+When ``rst_n`` falls between edges 0 and 1, the handshake registers are reset
+at edge 1, so ``tone_ready``, ``llr_ready`` and ``eq_valid`` are low as
+sampled at edge 2, and the logic behind them is reset at edge 3. A beat taken
+at edge 1 is taken by logic that is not yet in reset, and is then lost with
+the rest of the core's state. When ``rst_n`` rises between edges 0 and 1, the
+logic runs from edge 6 and the handshake registers from edge 7, so the first
+beat can be taken one cycle after the logic runs. ``apb_pready`` follows
+``presetn`` in the same way on ``pclk`` (handshake reset at edge 1, logic at
+edge 3, logic running from edge 5 and the handshake from edge 6). After
+``presetn`` the registers read their reset values, while the core keeps its
+old copy of ``CTRL``, ``CONFIG`` and ``NOISE`` until the next write to one of
+them. After
 ``rst_n`` the buffers are free and the passes idle; H and the coefficients keep
 their contents, so a new packet starts with a packet fill. ``presetn`` resets
 the registers above to their reset values and leaves the core running.

@@ -12,7 +12,7 @@ Package ``ice_pkg``
 ======================  =======  ==============================================
 Name                    Value    Use
 ======================  =======  ==============================================
-``LANES``               4        channel lanes, 2 to 6
+``LANES``               2        channel lanes, 2 to 4 built (5 and 6 need a second H write port)
 ``H_PORTS``             3        H words read in one cycle at most
 ``OUT_FIFO_DEPTH``      32       output FIFO beats
 ``PASS_FULL``           2'd0     full update pass
@@ -120,8 +120,22 @@ Field (per lane)       Width   Meaning
 ``rec_c``              2 x 18  update: correction c(r,s), I then Q
 ``rec_h``              2 x 16  update: H0(r,s)
 ``rec_b``              2 x 22  equalization: b(r,s)
-``rec_p``              20      equalization: p(r,s)
-``rec_v``              8       v(s) of the record's stream
+=====================  ======  ================================================
+
+Each lane also gives an early copy of its record's tags with p(r,s) and v(s).
+In an equalization pass it leads the record by two cycles, so that the
+equalizer has the norms of a tone ready before its last b(r,s) arrives. The
+equalizer reads it in no other pass.
+
+=====================  ======  ================================================
+Field (per lane)       Width   Meaning
+=====================  ======  ================================================
+``early_valid``        1
+``early_ant``          2
+``early_strm``         2
+``early_last``         1       as ``rec_last``
+``early_p``            20      equalization: p(r,s)
+``early_v``            8       v(s) of the record's stream
 =====================  ======  ================================================
 
 Output (``ice_equalizer`` to ``ice_out``)

@@ -79,3 +79,4 @@ source flow/metrics.tcl
 
 write_db $build/3_place.odb
 write_def $build/3_place.def
+write_verilog $build/3_place.v

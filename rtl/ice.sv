@@ -7,19 +7,19 @@ module ice
   input  logic         pclk,
   input  logic         presetn,
 
-  // tones in
+  // TONES IN
   input  logic         tone_valid,
   input  logic         tone_first,
   input  logic [127:0] tone_data,
   output logic         tone_ready,
 
-  // LLRs in
+  // LLRS IN
   input  logic         llr_valid,
   input  logic [95:0]  llr_data,
   input  logic [7:0]   llr_tag,
   output logic         llr_ready,
 
-  // equalized out
+  // EQUALIZED OUT
   output logic         eq_valid,
   output logic         eq_last,
   output logic [63:0]  eq_data,
@@ -35,7 +35,7 @@ module ice
   output logic         apb_pready,
   output logic         apb_pslverr,
 
-  // test
+  // TEST
   input  logic         scan_en,
   input  logic         test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -133,6 +133,12 @@ module ice
   logic [127:0]     aux_rdata;
 
   // RECORD STREAM
+  logic [LANES-1:0]            early_valid;
+  logic [LANES-1:0][1:0]       early_ant;
+  logic [LANES-1:0][1:0]       early_strm;
+  logic [LANES-1:0]            early_last;
+  logic [LANES-1:0][19:0]      early_p;
+  logic [LANES-1:0][7:0]       early_v;
   logic [LANES-1:0]            rec_valid;
   logic [LANES-1:0]            rec_flush;
   logic [LANES-1:0][9:0]       rec_slot;
@@ -142,8 +148,6 @@ module ice
   logic [LANES-1:0][1:0][17:0] rec_c;
   logic [LANES-1:0][1:0][15:0] rec_h;
   logic [LANES-1:0][1:0][21:0] rec_b;
-  logic [LANES-1:0][19:0]      rec_p;
-  logic [LANES-1:0][7:0]       rec_v;
   logic                        tone_first_read;
   logic [9:0]                  tone_first_slot;
 
@@ -277,6 +281,12 @@ module ice
     .h_rd_chan(h_rd_chan),
     .tone_first_read(tone_first_read),
     .tone_first_slot(tone_first_slot),
+    .early_valid(early_valid),
+    .early_ant(early_ant),
+    .early_strm(early_strm),
+    .early_last(early_last),
+    .early_p(early_p),
+    .early_v(early_v),
     .rec_valid(rec_valid),
     .rec_flush(rec_flush),
     .rec_slot(rec_slot),
@@ -285,9 +295,7 @@ module ice
     .rec_last(rec_last),
     .rec_c(rec_c),
     .rec_h(rec_h),
-    .rec_b(rec_b),
-    .rec_p(rec_p),
-    .rec_v(rec_v)
+    .rec_b(rec_b)
   );
 
   ice_smoother u_smoother (
@@ -326,14 +334,17 @@ module ice
     .pass_noise_var(pass_noise_var),
     .tone_first_read(tone_first_read),
     .tone_first_slot(tone_first_slot),
+    .early_valid(early_valid),
+    .early_ant(early_ant),
+    .early_strm(early_strm),
+    .early_last(early_last),
+    .early_p(early_p),
+    .early_v(early_v),
     .rec_valid(rec_valid),
     .rec_slot(rec_slot),
     .rec_ant(rec_ant),
     .rec_strm(rec_strm),
-    .rec_last(rec_last),
     .rec_b(rec_b),
-    .rec_p(rec_p),
-    .rec_v(rec_v),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
     .beat_last(beat_last),

@@ -6,7 +6,7 @@ module ice_apb (
   input  logic         prst_hs_n,
   input  logic         test_enable,
 
-  // APB slave
+  // APB SLAVE
   input  logic         apb_psel,
   input  logic         apb_penable,
   input  logic         apb_pwrite,
@@ -18,12 +18,12 @@ module ice_apb (
   output logic         apb_pready,
   output logic         apb_pslverr,
 
-  // configuration handshake
+  // CONFIGURATION HANDSHAKE
   output logic         p_cfg_req,
   output logic [29:0]  p_cfg_word,   // {enable, nss, mod, coef_set, noise_var}
   input  logic         cfg_ack,
 
-  // core access handshake
+  // CORE ACCESS HANDSHAKE
   output logic         p_acc_req,
   output logic [1:0]   p_acc_kind,
   output logic [11:0]  p_acc_addr,
@@ -32,7 +32,7 @@ module ice_apb (
   input  logic         acc_err,
   input  logic [127:0] acc_rdata,
 
-  // core state
+  // CORE STATE
   input  logic         core_busy,
   input  logic         core_up
 );
@@ -125,8 +125,8 @@ module ice_apb (
 
   // TRANSFER START
   // A transfer starts on its setup phase, or on an access phase whose setup
-  // fell into a reset; served keeps an answered access phase from starting
-  // again in the two cycles before the bus moves on.
+  // fell into a reset. The served flag keeps an answered access phase from
+  // starting again in the two cycles before the bus moves on.
   logic [1:0] acc_state;
   logic       served;
   logic       start;
@@ -290,8 +290,8 @@ module ice_apb (
     end
   end
 
-  // The request is reset one edge before its word, so the core never takes a
-  // word that presetn is clearing.
+  // The request is reset ahead of its word, so the core never takes a word
+  // that presetn is clearing.
   always_ff @(posedge pclk) begin
     if (!prst_hs_n) begin
       p_cfg_req <= 1'b0;
@@ -325,8 +325,8 @@ module ice_apb (
 
   // CORE ACCESS
   // The core's answer is taken when its acknowledge arrives, then CORE_RESET
-  // is watched for two more cycles: a core reset that cleared the answer
-  // before it was taken shows up on the synchronizer within that time.
+  // is watched for two more cycles. A core reset that cleared the answer
+  // before it was taken shows on the synchronizer within that time.
   logic       check_count;
   logic       access_error;
   logic       access_abort;

@@ -14,14 +14,17 @@ module ice_equalizer #(
   output logic eq_done,
 
   // RECORD STREAM
+  input  logic [LANES-1:0] early_valid,
+  input  logic [LANES-1:0][1:0] early_ant,
+  input  logic [LANES-1:0][1:0] early_strm,
+  input  logic [LANES-1:0] early_last,
+  input  logic [LANES-1:0][19:0] early_p,
+  input  logic [LANES-1:0][7:0] early_v,
   input  logic [LANES-1:0] rec_valid,
   input  logic [LANES-1:0][9:0] rec_slot,
   input  logic [LANES-1:0][1:0] rec_ant,
   input  logic [LANES-1:0][1:0] rec_strm,
-  input  logic [LANES-1:0] rec_last,
   input  logic [LANES-1:0][1:0][21:0] rec_b,
-  input  logic [LANES-1:0][19:0] rec_p,
-  input  logic [LANES-1:0][7:0] rec_v,
 
   // FRONT END TIMING
   input  logic tone_first_read,
@@ -34,7 +37,7 @@ module ice_equalizer #(
 );
 
   localparam int STREAMS = 4;
-  localparam int LATENCY_LIMIT = 22;       // first operand read to last beat
+  localparam int LATENCY_LIMIT = 23;       // first operand read to last beat in the beat register
 
   typedef logic [15:0] recip_table_t [64];
   typedef logic [3:0] log_table_t [16];
@@ -75,13 +78,20 @@ module ice_equalizer #(
 
   ice_icg u_setting_gate (
     .clk(clk),
-    .enable(start_equalize),
+    .enable(start_equalize || !rst_n),
     .test_enable(test_enable),
     .gated_clk(setting_clk)
   );
 
   always_ff @(posedge setting_clk) begin
-    nss <= pass_nss;
+    if (!rst_n) begin
+      nss <= 3'd1;
+    end else begin
+      nss <= pass_nss;
+    end
+  end
+
+  always_ff @(posedge setting_clk) begin
     noise_var <= pass_noise_var;
   end
 
@@ -101,11 +111,12 @@ module ice_equalizer #(
     end
   end
 
-  // RECORD REGISTER
+  // EARLY RECORD REGISTER
   // A tone ends with its record (antenna 3, stream 3), and lanes after that
   // record in the same cycle already belong to the next tone. The lanes are
-  // sorted by stream and tone ahead of the register, so that the sums below
-  // start from registered masks.
+  // sorted by stream and tone from the early records, so that the sums below
+  // start from registered masks. The early records lead the records by two
+  // cycles, and the masks are kept one more cycle for the b terms.
   logic [LANES-1:0] hit_total [STREAMS];
   logic [LANES-1:0] hit_next [STREAMS];
   logic [LANES-1:0] in_total [STREAMS];
@@ -116,7 +127,6 @@ module ice_equalizer #(
   logic in_any;
   logic tone_done;
   logic tone_last;
-  logic signed [21:0] in_b [LANES][2];
   logic [19:0] in_p [LANES];
   logic [7:0] in_v [LANES];
   logic record_clk;
@@ -132,14 +142,14 @@ module ice_equalizer #(
     end
     for (int i = 0; i < LANES; i++) begin
       logic valid;
-      valid = eq_active && rec_valid[i];
+      valid = eq_active && early_valid[i];
       for (int s = 0; s < STREAMS; s++) begin
-        hit_total[s][i] = valid && !after_end && rec_strm[i] == 2'(s);
-        hit_next[s][i] = valid && after_end && rec_strm[i] == 2'(s);
+        hit_total[s][i] = valid && !after_end && early_strm[i] == 2'(s);
+        hit_next[s][i] = valid && after_end && early_strm[i] == 2'(s);
       end
-      if (valid && rec_ant[i] == 2'd3 && rec_strm[i] == 2'd3) begin
+      if (valid && early_ant[i] == 2'd3 && early_strm[i] == 2'd3) begin
         after_end = 1'b1;
-        record_last = rec_last[i];
+        record_last = early_last[i];
       end
       any_record = any_record || valid;
     end
@@ -155,54 +165,56 @@ module ice_equalizer #(
 
   always_ff @(posedge record_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      in_b[i][0] <= rec_b[i][0];
-      in_b[i][1] <= rec_b[i][1];
-      in_p[i] <= rec_p[i];
-      in_v[i] <= rec_v[i];
+      in_p[i] <= early_p[i];
+      in_v[i] <= early_v[i];
     end
   end
+
+  logic [LANES-1:0] b_total [STREAMS];
+  logic [LANES-1:0] b_add [STREAMS];     // lanes that go into the running sum
+  logic b_any;
+  logic b_keep;                          // running sum carries on
+  logic b_tone_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < STREAMS; s++) begin
         in_total[s] <= '0;
         in_next[s] <= '0;
+        b_total[s] <= '0;
+        b_add[s] <= '0;
       end
       in_any <= 1'b0;
       tone_done <= 1'b0;
       tone_last <= 1'b0;
+      b_any <= 1'b0;
+      b_keep <= 1'b0;
+      b_tone_done <= 1'b0;
     end else begin
       in_total <= hit_total;
       in_next <= hit_next;
       in_any <= any_record;
       tone_done <= record_end;
       tone_last <= record_last;
+      b_total <= in_total;
+      b_add <= tone_done ? in_next : in_total;
+      b_any <= in_any;
+      b_keep <= !tone_done && !start_equalize;
+      b_tone_done <= tone_done;
     end
   end
 
-  // SUMS ACROSS ANTENNAS
+  // NORMS ACROSS ANTENNAS
   // Each lane adds a masked term, so that every sum is one adder tree.
-  logic signed [23:0] z_acc [STREAMS][2];
   logic [21:0] n_acc [STREAMS];
   logic [7:0] v_acc [STREAMS];
-  logic signed [23:0] z_total [STREAMS][2];
   logic [21:0] n_total [STREAMS];
   logic [7:0] v_total [STREAMS];
-  logic signed [23:0] z_next [STREAMS][2];
   logic [21:0] n_next [STREAMS];
   logic [7:0] v_next [STREAMS];
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      for (int k = 0; k < 2; k++) begin
-        z_total[s][k] = z_acc[s][k];
-        z_next[s][k] = '0;
-        for (int i = 0; i < LANES; i++) begin
-          z_total[s][k] = z_total[s][k] + (in_total[s][i] ? 24'(in_b[i][k]) : 24'sd0);
-          z_next[s][k] = z_next[s][k] + (in_next[s][i] ? 24'(in_b[i][k]) : 24'sd0);
-        end
-      end
-
       n_total[s] = n_acc[s];
       n_next[s] = '0;
       v_total[s] = v_acc[s];
@@ -220,35 +232,67 @@ module ice_equalizer #(
     end
   end
 
-  logic acc_clk;
+  logic norm_acc_clk;
 
-  ice_icg u_acc_gate (
+  ice_icg u_norm_acc_gate (
     .clk(clk),
     .enable(start_1 || in_any),
     .test_enable(test_enable),
-    .gated_clk(acc_clk)
+    .gated_clk(norm_acc_clk)
   );
 
-  always_ff @(posedge acc_clk) begin
+  always_ff @(posedge norm_acc_clk) begin
     for (int s = 0; s < STREAMS; s++) begin
       if (start_1) begin
-        z_acc[s][0] <= '0;
-        z_acc[s][1] <= '0;
         n_acc[s] <= '0;
         v_acc[s] <= '0;
       end else if (tone_done) begin
-        z_acc[s] <= z_next[s];
         n_acc[s] <= n_next[s];
         v_acc[s] <= v_next[s];
       end else begin
-        z_acc[s] <= z_total[s];
         n_acc[s] <= n_total[s];
         v_acc[s] <= v_total[s];
       end
     end
   end
 
+  // SUMS OF B ACROSS ANTENNAS
+  // The b terms are added straight from the lanes' record registers. The
+  // choice between the tone's total and the start of the next tone is made
+  // on the masks a cycle ahead, so that no mux follows these adders.
+  logic signed [23:0] z_acc [STREAMS][2];
+  logic signed [23:0] z_total [STREAMS][2];
+  logic signed [23:0] z_sum [STREAMS][2];
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int k = 0; k < 2; k++) begin
+        z_total[s][k] = z_acc[s][k];
+        z_sum[s][k] = b_keep ? z_acc[s][k] : 24'sd0;
+        for (int i = 0; i < LANES; i++) begin
+          z_total[s][k] = z_total[s][k] + (b_total[s][i] ? 24'(signed'(rec_b[i][k])) : 24'sd0);
+          z_sum[s][k] = z_sum[s][k] + (b_add[s][i] ? 24'(signed'(rec_b[i][k])) : 24'sd0);
+        end
+      end
+    end
+  end
+
+  logic z_acc_clk;
+
+  ice_icg u_z_acc_gate (
+    .clk(clk),
+    .enable(start_1 || b_any),
+    .test_enable(test_enable),
+    .gated_clk(z_acc_clk)
+  );
+
+  always_ff @(posedge z_acc_clk) begin
+    z_acc <= z_sum;
+  end
+
   // TONE TOTALS
+  // The norms of a tone are complete one cycle before its b terms arrive,
+  // and z_1 is loaded one cycle after n_1.
   logic valid_1;
   logic second_1;
   logic last_1;
@@ -256,6 +300,7 @@ module ice_equalizer #(
   logic [21:0] n_1 [STREAMS];
   logic [7:0] v_1 [STREAMS];
   logic tone_clk_1;
+  logic z_clk_1;
 
   ice_icg u_gate_1 (
     .clk(clk),
@@ -264,13 +309,25 @@ module ice_equalizer #(
     .gated_clk(tone_clk_1)
   );
 
+  ice_icg u_z_gate_1 (
+    .clk(clk),
+    .enable(b_tone_done),
+    .test_enable(test_enable),
+    .gated_clk(z_clk_1)
+  );
+
   always_ff @(posedge tone_clk_1) begin
     for (int s = 0; s < STREAMS; s++) begin
-      z_1[s] <= z_total[s];
       n_1[s] <= n_total[s];
       v_1[s] <= 3'(s) < nss ? v_total[s] : '0;
     end
     last_1 <= tone_last;
+  end
+
+  always_ff @(posedge z_clk_1) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      z_1[s] <= z_total[s];
+    end
   end
 
   // From here on two streams are handled a cycle, streams 0 and 1 first and
@@ -282,7 +339,6 @@ module ice_equalizer #(
   logic valid_2;
   logic second_2;
   logic last_2;
-  logic signed [23:0] z_2 [2][2];
   logic [4:0] m_2 [2];
   logic live_2 [2];
   logic [15:0] recip_2 [2];
@@ -313,7 +369,6 @@ module ice_equalizer #(
       s = {second_1, 1'(h)};
       m = floor_log2({2'b00, n_1[s]});
       fraction = 6'({n_1[s], 6'b000000} >> m);
-      z_2[h] <= z_1[s];
       m_2[h] <= m;
       live_2[h] <= n_1[s] != '0;
       recip_2[h] <= RECIP[fraction];
@@ -355,8 +410,8 @@ module ice_equalizer #(
       logic [32:0] interference;
       s = {second_2, 1'(h)};
       for (int k = 0; k < 2; k++) begin
-        zr_low_3[h][k] <= z_2[h][k] * $signed({1'b0, recip_2[h][7:0]});
-        zr_high_3[h][k] <= z_2[h][k] * $signed({1'b0, recip_2[h][15:8]});
+        zr_low_3[h][k] <= z_1[s][k] * $signed({1'b0, recip_2[h][7:0]});
+        zr_high_3[h][k] <= z_1[s][k] * $signed({1'b0, recip_2[h][15:8]});
       end
       interference = 33'({noise_var, 9'd256});
       for (int other = 0; other < STREAMS; other++) begin
@@ -469,9 +524,11 @@ module ice_equalizer #(
   end
 
   // CHECKS
-  // Each tone's last beat must leave within LATENCY_LIMIT cycles of the
-  // tone's first operand read, which leaves two cycles for the output
-  // register of the 24-cycle bound. Reads and tones pair up in order.
+  // check_latency counts cycles from the one in which the tone's first read
+  // request reaches the memories to the one in which its last beat is in the
+  // beat register. An empty FIFO passes that beat to the output register in
+  // the next cycle, so 23 here is the 24-cycle bound. Reads and tones pair up
+  // in order.
   logic [7:0] check_time;
   logic [3:0] check_read;
   logic [3:0] check_tone;

@@ -32,6 +32,14 @@ module ice_front
   output logic                          tone_first_read,
   output logic [9:0]                    tone_first_slot,
 
+  // EARLY RECORDS
+  output logic [LANES-1:0]              early_valid,
+  output logic [LANES-1:0][1:0]         early_ant,
+  output logic [LANES-1:0][1:0]         early_strm,
+  output logic [LANES-1:0]              early_last,
+  output logic [LANES-1:0][19:0]        early_p,
+  output logic [LANES-1:0][7:0]         early_v,
+
   // RECORDS
   output logic [LANES-1:0]              rec_valid,
   output logic [LANES-1:0]              rec_flush,
@@ -41,9 +49,7 @@ module ice_front
   output logic [LANES-1:0]              rec_last,
   output logic [LANES-1:0][1:0][17:0]   rec_c,
   output logic [LANES-1:0][1:0][15:0]   rec_h,
-  output logic [LANES-1:0][1:0][21:0]   rec_b,
-  output logic [LANES-1:0][19:0]        rec_p,
-  output logic [LANES-1:0][7:0]         rec_v
+  output logic [LANES-1:0][1:0][21:0]   rec_b
 );
 
   // PIPELINE
@@ -51,7 +57,8 @@ module ice_front
   // memory 3, channel select and alignment 1, product A 3, residual 1
   // (2 when LANES is not a multiple of 4), product B 3 (4 in update passes).
   // At LANES = 4 the last record of a tone leaves 14 cycles after the
-  // tone's first read in an equalization pass.
+  // tone's first read in an equalization pass. There the early records
+  // carry the tags, p and v two cycles ahead of the records.
   localparam int PHASE_STEP = (LANES % 4 == 0) ? 4 : ((LANES % 2 == 0) ? 2 : 1);
   localparam int RESIDUAL_DELAY = (PHASE_STEP == 4) ? 1 : 2;   // as in ice_residual
 
@@ -133,6 +140,12 @@ module ice_front
       .a_value(a_value[l]),
       .a_y(a_y[l]),
       .e_value(e_value[l]),
+      .early_valid(early_valid[l]),
+      .early_ant(early_ant[l]),
+      .early_strm(early_strm[l]),
+      .early_last(early_last[l]),
+      .early_p(early_p[l]),
+      .early_v(early_v[l]),
       .rec_valid(rec_valid[l]),
       .rec_flush(rec_flush[l]),
       .rec_slot(rec_slot[l]),
@@ -141,9 +154,7 @@ module ice_front
       .rec_last(rec_last[l]),
       .rec_c(rec_c[l]),
       .rec_h(rec_h[l]),
-      .rec_b(rec_b[l]),
-      .rec_p(rec_p[l]),
-      .rec_v(rec_v[l])
+      .rec_b(rec_b[l])
     );
   end
 

@@ -27,6 +27,14 @@ module ice_lane #(
   output logic [1:0][15:0]   a_y,
   input  logic [1:0][17:0]   e_value,
 
+  // EARLY RECORD
+  output logic               early_valid,
+  output logic [1:0]         early_ant,
+  output logic [1:0]         early_strm,
+  output logic               early_last,
+  output logic [19:0]        early_p,
+  output logic [7:0]         early_v,
+
   // RECORD
   output logic               rec_valid,
   output logic               rec_flush,
@@ -36,9 +44,7 @@ module ice_lane #(
   output logic               rec_last,
   output logic [1:0][17:0]   rec_c,
   output logic [1:0][15:0]   rec_h,
-  output logic [1:0][21:0]   rec_b,
-  output logic [19:0]        rec_p,
-  output logic [7:0]         rec_v
+  output logic [1:0][21:0]   rec_b
 );
 
   typedef struct packed {
@@ -313,6 +319,30 @@ module ice_lane #(
     assign wait_a[i] = a;
   end
 
+  // SQUARES OF H
+  // p = rs(H_I^2 + H_Q^2, 12) is formed two stages ahead of b, so that the
+  // equalizer has the norms of a tone before its last b arrives.
+  logic signed [15:0] h_i;
+  logic signed [15:0] h_q;
+  logic [30:0]        square_i;
+  logic [30:0]        square_q;
+  logic               square_clk;
+
+  assign h_i = wait_fields[RESIDUAL_DELAY-1].h[15:0];
+  assign h_q = wait_fields[RESIDUAL_DELAY-1].h[31:16];
+
+  ice_icg u_square_gate (
+    .clk(clk),
+    .enable(wait_valid[RESIDUAL_DELAY-1] && eq_pass),
+    .test_enable(test_enable),
+    .gated_clk(square_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
+    square_i <= 31'(h_i * h_i);
+    square_q <= 31'(h_q * h_q);
+  end
+
   // PRODUCT B, OPERANDS
   // Both passes form conj(P) Q on the same multipliers: P = H and Q = g =
   // sat(e + A) in an equalization pass, P = x and Q = e in an update pass.
@@ -332,7 +362,9 @@ module ice_lane #(
   logic [1:0][17:0]   r1_q;
   logic [1:0][15:0]   r1_p_copy;   // copies halve the load on the multiplier inputs
   logic [1:0][17:0]   r1_q_copy;
+  logic [19:0]        r1_power;
   logic               r1_clk;
+  logic               r1_eq_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -348,6 +380,17 @@ module ice_lane #(
     .test_enable(test_enable),
     .gated_clk(r1_clk)
   );
+
+  ice_icg u_r1_eq_gate (
+    .clk(clk),
+    .enable(ready_valid && eq_pass),
+    .test_enable(test_enable),
+    .gated_clk(r1_eq_clk)
+  );
+
+  always_ff @(posedge r1_eq_clk) begin
+    r1_power <= 20'((32'(square_i) + 32'(square_q) + 32'd2048) >> 12);
+  end
 
   always_ff @(posedge r1_clk) begin
     r1_fields <= ready_fields;
@@ -368,17 +411,22 @@ module ice_lane #(
     end
   end
 
+  // EARLY RECORD
+  assign early_valid = r1_valid;
+  assign early_ant = r1_fields.tag.ant;
+  assign early_strm = r1_fields.tag.strm;
+  assign early_last = r1_fields.tag.last;
+  assign early_p = r1_power;
+  assign early_v = r1_fields.tag.v;
+
   // PRODUCT B, PRODUCTS
-  // Each product P Q is taken as P Q_high 2^9 + P Q_low. A square of H
-  // fits one stage whole.
+  // Each product P Q is taken as P Q_high 2^9 + P Q_low.
   logic signed [15:0] p_i;
   logic signed [15:0] p_q;
   logic signed [8:0]  q_i_high;
   logic signed [8:0]  q_q_high;
   logic signed [9:0]  q_i_low;
   logic signed [9:0]  q_q_low;
-  logic signed [15:0] h_i;
-  logic signed [15:0] h_q;
 
   assign p_i = r1_p[0];
   assign p_q = r1_p[1];
@@ -386,8 +434,6 @@ module ice_lane #(
   assign q_q_high = r1_q[1][17:9];
   assign q_i_low = {1'b0, r1_q[0][8:0]};
   assign q_q_low = {1'b0, r1_q[1][8:0]};
-  assign h_i = r1_fields.h[15:0];
-  assign h_q = r1_fields.h[31:16];
 
   logic               b2_valid;
   fields_t            b2_fields;
@@ -399,10 +445,7 @@ module ice_lane #(
   logic signed [25:0] b2_pi_qq_low;
   logic signed [24:0] b2_pq_qi_high;
   logic signed [25:0] b2_pq_qi_low;
-  logic [30:0]        b2_square_i;
-  logic [30:0]        b2_square_q;
   logic               b2_clk;
-  logic               b2_eq_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -419,13 +462,6 @@ module ice_lane #(
     .gated_clk(b2_clk)
   );
 
-  ice_icg u_b2_eq_gate (
-    .clk(clk),
-    .enable(r1_valid && eq_pass),
-    .test_enable(test_enable),
-    .gated_clk(b2_eq_clk)
-  );
-
   always_ff @(posedge b2_clk) begin
     b2_fields <= r1_fields;
     b2_pi_qi_high <= p_i * q_i_high;
@@ -438,26 +474,18 @@ module ice_lane #(
     b2_pq_qi_low <= signed'(r1_p_copy[1]) * signed'({1'b0, r1_q_copy[0][8:0]});
   end
 
-  always_ff @(posedge b2_eq_clk) begin
-    b2_square_i <= 31'(h_i * h_i);
-    b2_square_q <= 31'(h_q * h_q);
-  end
-
   // PRODUCT B, SUMS
   // b = rs(conj(H) g, 12) reaches +2^21 only for H and g both at their
   // negative limits, where it is clamped to the 22-bit record field.
   logic signed [35:0] b_sum_i;
   logic signed [35:0] b_sum_q;
   logic signed [35:0] round_b;
-  logic [31:0]        p_sum;
 
   assign round_b = eq_pass ? 36'sd2048 : 36'sd512;
   assign b_sum_i = (36'(b2_pi_qi_high) <<< 9) + 36'(b2_pi_qi_low)
                  + (36'(b2_pq_qq_high) <<< 9) + 36'(b2_pq_qq_low) + round_b;
   assign b_sum_q = (36'(b2_pi_qq_high) <<< 9) + 36'(b2_pi_qq_low)
                  - (36'(b2_pq_qi_high) <<< 9) - 36'(b2_pq_qi_low) + round_b;
-
-  assign p_sum = 32'(b2_square_i) + 32'(b2_square_q) + 32'd2048;
 
   // UPDATE CORRECTION
   // u = sat(rs(e conj(x), 10)), then c = rs(u wg, 7) one stage later, so
@@ -518,9 +546,11 @@ module ice_lane #(
   logic    rec_clk;
   logic    rec_update_clk;
   logic    rec_eq_clk;
+  logic    unused_v;
 
   assign out_valid = eq_pass ? b2_valid : u_valid;
   assign out_tag = eq_pass ? b2_fields.tag : u_fields.tag;
+  assign unused_v = ^out_tag.v;   // v leaves with the early record
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -557,7 +587,6 @@ module ice_lane #(
     rec_slot <= out_tag.slot;
     rec_ant <= out_tag.ant;
     rec_strm <= out_tag.strm;
-    rec_v <= out_tag.v;
   end
 
   always_ff @(posedge rec_update_clk) begin
@@ -570,7 +599,6 @@ module ice_lane #(
   always_ff @(posedge rec_eq_clk) begin
     rec_b[0] <= saturate22(23'(b_sum_i >>> 12));
     rec_b[1] <= saturate22(23'(b_sum_q >>> 12));
-    rec_p <= 20'(p_sum >> 12);
   end
 
 endmodule

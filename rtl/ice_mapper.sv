@@ -628,13 +628,13 @@ module ice_mapper (
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                      !(tracked_done && tone_ok[k]) || (int'(track_age) + 1 <= WRITE_EDGE_LIMIT))
       else $error("soft-symbol tone written %0d edges after its beat", int'(track_age) + 1);
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) !fifo_write || (6'(head_count) + level <= 6'd32))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !fifo_write || (6'(head_count) + level <= 6'd32))
     else $error("LLR buffer overflow");
 
 endmodule

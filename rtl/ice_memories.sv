@@ -615,16 +615,16 @@ module ice_memories (
 
   // ASSERTIONS
   for (genvar c = 0; c < 8; c++) begin : g_h_pair_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(h_rd_req[c] && h_rd_req[c + 8]))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(h_rd_req[c] && h_rd_req[c + 8]))
       else $error("H banks %0d and %0d read in one cycle", c, c + 8);
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_y_x_check
-    assert property (@(posedge clk) disable iff (!rst_n) (y_rd[b] & y_wr[b]) == 2'b00)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (y_rd[b] & y_wr[b]) == 2'b00)
       else $error("Y bank %0d read and written on one macro", b);
-    assert property (@(posedge clk) disable iff (!rst_n) (x_rd[b] & (x_wr[b] | x_clear[b])) == 2'b00)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (x_rd[b] & (x_wr[b] | x_clear[b])) == 2'b00)
       else $error("X bank %0d read while written or cleared", b);
-    assert property (@(posedge clk) disable iff (!rst_n) (x_wr[b] & x_clear[b]) == 2'b00)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (x_wr[b] & x_clear[b]) == 2'b00)
       else $error("X bank %0d written while cleared", b);
   end
 

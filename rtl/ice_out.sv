@@ -5,12 +5,12 @@ module ice_out (
   input  logic        rst_hs_n,
   input  logic        test_enable,
 
-  // equalizer beats
+  // EQUALIZER BEATS
   input  logic        beat_valid,
   input  logic [63:0] beat_data,
   input  logic        beat_last,
 
-  // output port
+  // OUTPUT PORT
   output logic        eq_valid,
   output logic        eq_last,
   output logic [63:0] eq_data,
@@ -22,22 +22,29 @@ module ice_out (
   localparam int DEPTH = ice_pkg::OUT_FIFO_DEPTH;
   localparam int PTR_BITS = $clog2(DEPTH);
 
-  logic [PTR_BITS-1:0] write_ptr;
-  logic [PTR_BITS-1:0] read_ptr;
-  logic [PTR_BITS:0]   count;
+  // The pointers carry a wrap bit. Full and empty come from registers alone,
+  // so eq_ready passes one gate before the enables it drives.
+  logic [PTR_BITS:0]   write_ptr;
+  logic [PTR_BITS:0]   read_ptr;
+  logic [DEPTH-1:0]    read_select;   // one-hot copy of read_ptr
   logic                fifo_empty;
   logic                fifo_full;
+  logic                head_valid;
   logic                out_load;
   logic                fifo_read;
   logic [64:0]         fifo_head;
+  logic [64:0]         out_word;
 
-  assign fifo_empty = (count == '0);
-  assign fifo_full = (count == (PTR_BITS+1)'(DEPTH));
+  assign fifo_empty = (write_ptr == read_ptr);
+  assign fifo_full = (write_ptr == {!read_ptr[PTR_BITS], read_ptr[PTR_BITS-1:0]});
 
   // eq_ready acts in its own cycle: the output register takes the next beat
-  // whenever it is empty or its beat leaves now.
+  // whenever it is empty or its beat leaves now. Every beat is written to the
+  // FIFO, and a beat that arrives at an empty FIFO is also the head, so it
+  // reaches the output register one cycle after the equalizer gives it.
+  assign head_valid = !fifo_empty || beat_valid;
   assign out_load = !eq_valid || eq_ready;
-  assign fifo_read = out_load && !fifo_empty;
+  assign fifo_read = out_load && head_valid;
 
   // STORAGE
   logic [DEPTH-1:0][64:0] stored;
@@ -47,7 +54,7 @@ module ice_out (
     logic        entry_clk;
     logic [64:0] word;
 
-    assign entry_load = beat_valid && (write_ptr == PTR_BITS'(entry));
+    assign entry_load = beat_valid && (write_ptr[PTR_BITS-1:0] == PTR_BITS'(entry));
 
     ice_icg u_icg (
       .clk(clk),
@@ -67,26 +74,42 @@ module ice_out (
     assign stored[entry] = word;
   end
 
-  assign fifo_head = stored[read_ptr];
+  // The head is an AND-OR of the entries under a one-hot select, because a
+  // 32:1 mux from a binary pointer left no margin before the output register.
+  always_comb begin
+    fifo_head = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      fifo_head = fifo_head | (stored[entry] & {65{read_select[entry]}});
+    end
+  end
+
+  assign out_word = fifo_empty ? {beat_last, beat_data} : fifo_head;
 
   // POINTERS
+  logic select_clk;
+
+  ice_icg u_select_icg (
+    .clk(clk),
+    .enable(fifo_read || !rst_core_n),
+    .test_enable(test_enable),
+    .gated_clk(select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    if (!rst_core_n) begin
+      read_ptr <= '0;
+      read_select <= DEPTH'(1);
+    end else begin
+      read_ptr <= read_ptr + 1'b1;
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       write_ptr <= '0;
-      read_ptr <= '0;
-      count <= '0;
-    end else begin
-      if (beat_valid) begin
-        write_ptr <= write_ptr + 1'b1;
-      end
-      if (fifo_read) begin
-        read_ptr <= read_ptr + 1'b1;
-      end
-      if (beat_valid && !fifo_read) begin
-        count <= count + 1'b1;
-      end else if (!beat_valid && fifo_read) begin
-        count <= count - 1'b1;
-      end
+    end else if (beat_valid) begin
+      write_ptr <= write_ptr + 1'b1;
     end
   end
 
@@ -105,8 +128,8 @@ module ice_out (
       eq_last <= 1'b0;
       eq_data <= '0;
     end else begin
-      eq_last <= fifo_head[64];
-      eq_data <= fifo_head[63:0];
+      eq_last <= out_word[64];
+      eq_data <= out_word[63:0];
     end
   end
 
@@ -114,7 +137,7 @@ module ice_out (
     if (!rst_hs_n) begin
       eq_valid <= 1'b0;
     end else if (out_load) begin
-      eq_valid <= !fifo_empty;
+      eq_valid <= head_valid;
     end
   end
 

@@ -2,7 +2,7 @@
 package ice_pkg;
 
   // SIZE
-  parameter int LANES = 4;
+  parameter int LANES = 2;  // set from trial synthesis: 109,024 cells at 2, 154,240 at 4
   parameter int H_PORTS = 3;
   parameter int OUT_FIFO_DEPTH = 32;
 

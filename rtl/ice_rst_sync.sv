@@ -25,16 +25,17 @@ module ice_rst_sync (
     end
   end
 
-  // The delay flops have no reset, so that the handshake and core resets both
-  // follow the chain at a clock edge. A handshake register is then reset one
-  // edge before the core even when rst_n falls right at an edge.
+  // The handshake reset follows the chain at once and the core reset two edges
+  // later, through delay flops without a reset. The handshake registers are
+  // then reset first even when rst_n falls right at an edge, and they leave
+  // reset one edge after the core.
   always_ff @(posedge clk) begin
     core_delay <= {core_delay[1:0], core_chain[2]};
   end
 
   assign rst_sync_n = core_chain[2] | test_mode;
   assign rst_core_n = core_delay[1] | test_mode;
-  assign rst_hs_n = (core_delay[0] & core_delay[2]) | test_mode;
+  assign rst_hs_n = (core_chain[2] & core_delay[2]) | test_mode;
 
   // PCLK DOMAIN
   logic [1:0] apb_chain;
@@ -54,6 +55,6 @@ module ice_rst_sync (
 
   assign prst_sync_n = apb_chain[1] | test_mode;
   assign prst_n = apb_delay[1] | test_mode;
-  assign prst_hs_n = (apb_delay[0] & apb_delay[2]) | test_mode;
+  assign prst_hs_n = (apb_chain[1] & apb_delay[2]) | test_mode;
 
 endmodule

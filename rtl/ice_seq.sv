@@ -6,12 +6,12 @@ module ice_seq (
   input  logic         rst_hs_n,
   input  logic         test_enable,
 
-  // received-tone buffers
+  // RECEIVED-TONE BUFFERS
   output logic         y_fill_ok,
   output logic         y_fill_buf,
   input  logic         y_full,
 
-  // soft-symbol buffers
+  // SOFT-SYMBOL BUFFERS
   output logic         x_fill_ok,
   output logic         x_fill_buf,
   input  logic         fill_end,
@@ -21,7 +21,7 @@ module ice_seq (
   output logic         x_clear_buf,
   input  logic         x_clear_done,
 
-  // pass control
+  // PASS CONTROL
   output logic         pass_start,
   output logic [1:0]   pass_kind,
   output logic         pass_ybuf,
@@ -32,11 +32,11 @@ module ice_seq (
   output logic [15:0]  pass_noise_var,
   input  logic         pass_done,
 
-  // configuration copy for the mapper
+  // CONFIGURATION FOR THE MAPPER
   output logic [2:0]   cfg_nss,
   output logic [2:0]   cfg_mod,
 
-  // memories auxiliary port
+  // MEMORIES AUXILIARY PORT
   output logic         aux_req,
   output logic [1:0]   aux_kind,
   output logic [11:0]  aux_addr,
@@ -44,7 +44,7 @@ module ice_seq (
   input  logic         aux_ack,
   input  logic [127:0] aux_rdata,
 
-  // from the pclk domain, held while their request is high
+  // FROM PCLK, HELD WHILE REQUESTED
   input  logic         p_cfg_req,
   input  logic [29:0]  p_cfg_word,   // {enable, nss, mod, coef_set, noise_var}
   input  logic         p_acc_req,
@@ -52,7 +52,7 @@ module ice_seq (
   input  logic [11:0]  p_acc_addr,
   input  logic [63:0]  p_acc_wdata,
 
-  // to the pclk domain
+  // TO PCLK
   output logic         cfg_ack,
   output logic         acc_ack,
   output logic         acc_err,
@@ -150,7 +150,8 @@ module ice_seq (
 
   // RECEIVED-TONE BUFFERS
   // Y buffers fill alternately, so the full ones form a queue of up to two
-  // with y_head the oldest.
+  // with y_head the oldest. A release shows on y_fill_ok one cycle late, which
+  // keeps the pass logic off its path.
   logic [1:0] y_count;
   logic       y_head;
   logic       y_release;
@@ -179,7 +180,7 @@ module ice_seq (
       if (y_full) begin
         y_fill_buf <= !y_fill_buf;
       end
-      y_fill_ok <= (y_count_next != 2'd2);
+      y_fill_ok <= y_full ? (y_count == 2'd0) : (y_count != 2'd2);
     end
   end
 
@@ -189,7 +190,6 @@ module ice_seq (
   logic [1:0] x_type [2];
   logic       x_symbol_end [2];
   logic       x_head;
-  logic       x_fill_buf_next;
   logic       clear_busy;
   logic       clear_start;
   logic       clear_target;
@@ -230,8 +230,6 @@ module ice_seq (
     end
   end
 
-  assign x_fill_buf_next = fill_end ? !x_fill_buf : x_fill_buf;
-
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       for (int b = 0; b < 2; b++) begin
@@ -252,12 +250,12 @@ module ice_seq (
       if (fill_end) begin
         x_type[x_fill_buf] <= fill_type;
         x_symbol_end[x_fill_buf] <= fill_symbol_end;
+        x_fill_buf <= !x_fill_buf;
       end
       if (fill_finish) begin
         x_head <= !x_head;
       end
-      x_fill_buf <= x_fill_buf_next;
-      x_fill_ok <= (x_state_next[x_fill_buf_next] == X_READY);
+      x_fill_ok <= !fill_end && (x_state[x_fill_buf] == X_READY);
       x_clear_req <= clear_start;
       if (clear_start) begin
         x_clear_buf <= clear_target;
@@ -372,16 +370,13 @@ module ice_seq (
   end
 
   // STATUS
-  logic busy_next;
-
-  assign busy_next = pass_load || (fill_open && !fill_finish) ||
-                     (x_state_next[0] == X_FULL) || (x_state_next[1] == X_FULL);
-
+  // A pass only starts from a full X buffer, so core_busy is already high in
+  // the cycle after any pass_start.
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       core_busy <= 1'b0;
     end else begin
-      core_busy <= busy_next;
+      core_busy <= fill_open || (x_state[0] == X_FULL) || (x_state[1] == X_FULL);
     end
   end
 
@@ -410,6 +405,8 @@ module ice_seq (
   assign pass_hold = (acc_state == ACC_DECIDE || acc_state == ACC_MEMORY) &&
                      (aux_kind == KIND_H_READ);
 
+  // ACC_ARM holds off a request left over from before a core reset, as for
+  // the configuration.
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       acc_state <= ACC_ARM;

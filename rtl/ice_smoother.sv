@@ -1,7 +1,7 @@
 // LMMSE smoother: filters the update correction across tones and writes the new H back.
 module ice_smoother #(
   parameter int LANES = ice_pkg::LANES,
-  localparam int WRITE_PORTS = (LANES + 3) / 4
+  localparam int WRITE_PORTS = (LANES + 3) / 4  // one H word a cycle per port
 ) (
   input  logic clk,
   input  logic rst_n,

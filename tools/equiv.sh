@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# usage: tools/equiv.sh NETLIST WORKDIR
+# usage: tools/equiv.sh NETLIST STAGES WORKDIR
 set -euo pipefail
 
 netlist=$(realpath "$1")
-mkdir -p "$2"
-work=$(realpath "$2")
+stages=$(realpath "$2")
+mkdir -p "$3"
+work=$(realpath "$3")
 platform=$FLOW_HOME/platforms/asap7
 sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 root=$PWD
@@ -28,6 +29,7 @@ mkdir -p "$work/in"
 (cd "$root" && gatesyn ref --top ice "${lib_args[@]}" --remove-port scan_out \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" $sources) > "$work/ref.log" 2>&1
 python3 "$root/scripts/drop_port.py" scan_out < "$netlist" > "$work/in/net.v"
+cp -r "$stages" "$work/in/stages"
 
 # JOB
 {
@@ -45,6 +47,9 @@ python3 "$root/scripts/drop_port.py" scan_out < "$netlist" > "$work/in/net.v"
   echo "clock: ['clk', 'pclk']"
   echo "control_rule: off"
   echo "constants: {scan_en: 0, test_mode: 0}"
+  echo "reset: {rst_n: 0, presetn: 0}"
+  echo "reset_cycles: 40"
+  echo "hints: ['in/stages']"
   echo "threads: 4"
   echo "budget_wall_s: 2400"
   echo "report_json: report.json"

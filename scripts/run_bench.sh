@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+usage() {
+  echo "usage: scripts/run_bench.sh [--sim] [TEST ...]" >&2
+  echo "  runs the testbench in Verilator, or with --sim in the project's simulator (\$SIM_SCRIPT, default tools/run_sim.sh)" >&2
+  exit 2
+}
+
+use_sim=0
+tests=()
+for arg in "$@"; do
+  case $arg in
+    --sim) use_sim=1 ;;
+    -h|--help) usage ;;
+    -*) usage ;;
+    *) tests+=("$arg") ;;
+  esac
+done
+if [ ${#tests[@]} -eq 0 ]; then
+  tests=(workload stalls mods straddle pilots core_reset apb_reset apb)
+fi
+
+period_ns=0.7407
+out=build/tb
+mkdir -p "$out"
+{ scripts/rtl_files.sh; echo tb/ice_tb.sv; } > "$out/files.f"
+
+# BUILD
+if [ $use_sim -eq 0 ]; then
+  start=$(date +%s%N)
+  if ! verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps -j 4 \
+      --top-module ice_tb -Mdir "$out/obj" -o Vice_tb -f "$out/files.f" > "$out/build.log" 2>&1; then
+    grep -E '%Error' "$out/build.log" | head -20 >&2
+    echo "BUILD FAIL (see $out/build.log)" >&2
+    exit 1
+  fi
+  echo "built in $(( ($(date +%s%N) - start) / 1000000000 )) s"
+fi
+sim_script=${SIM_SCRIPT:-tools/run_sim.sh}
+
+# RUNS
+failed=0
+for test in "${tests[@]}"; do
+  if [ $use_sim -eq 1 ]; then
+    log=$out/sim_$test.log
+  else
+    log=$out/$test.log
+  fi
+  start=$(date +%s%N)
+  status=0
+  if [ $use_sim -eq 1 ]; then
+    "$sim_script" "$out/files.f" ice_tb "$out/sim" "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
+  else
+    "$out/obj/Vice_tb" "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
+  fi
+  tenths=$(( ($(date +%s%N) - start) / 100000000 ))
+  seconds=$(( tenths / 10 )).$(( tenths % 10 ))
+
+  # the simulators' own closing lines start with "- "
+  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1 || true)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] \
+      && ! grep -qE 'BENCH FAIL|%Error|Assertion failed|^Error|FATAL' "$log"; then
+    echo "PASS $test ${seconds} s $(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
+  else
+    reason=$(grep -m 1 -E 'ERROR|MISMATCH|%Error|Assertion|FATAL' "$log" || echo "last line: $last, exit $status")
+    echo "FAIL $test ${seconds} s: $reason"
+    failed=1
+  fi
+done
+exit $failed
