@@ -153,17 +153,17 @@ The variance is the bit-wise approximation, exact for B = 1. For a point,
 x_I = sat(rs(a_I KM, 15), 12), x_Q likewise (0 for BPSK) and
 v = usat(rs((V_I + V_Q) KV, 24), 8), where V_Q = 0 for BPSK and
 
-=========  ========  =========
-MOD        KM        KV
-=========  ========  =========
-0 BPSK     65536     4194304
-1 QPSK     46341     2097152
-2 16-QAM   20724     419430
-3 64-QAM   10112     99864
-4 256-QAM  5026      24672
-5 1024-QAM 2510      6150
-6 4096-QAM 1254      1536
-=========  ========  =========
+===========  ========  =========
+MOD          KM        KV
+===========  ========  =========
+0 BPSK       65536     4194304
+1 QPSK       46341     2097152
+2 16-QAM     20724     419430
+3 64-QAM     10112     99864
+4 256-QAM    5026      24672
+5 1024-QAM   2510      6150
+6 4096-QAM   1254      1536
+===========  ========  =========
 
 (KM = round(2^16 / sqrt(E)), KV = round(2^22 / E), E the mean energy of the
 unnormalized constellation.) Streams s >= ``NSS`` are written as cleared.

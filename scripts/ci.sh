@@ -10,8 +10,8 @@ step() {
 step "reference model"
 python3 tests/test_model.py
 
-step "sign-off: lock, design, bench"
-signoff run signoff/ice.toml --only lock,design,bench -j 8 --out build/signoff/ci-function
+step "sign-off: lock, design, bench, mutants"
+signoff run signoff/ice.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
 
 step "flow through placement"
 make place check
