@@ -49,7 +49,7 @@ Tone numbering
 --------------
 
 Tone slot n (0 to 1023) carries subcarrier index k = n - 512. The occupied
-range of the 996-tone RU is 3 <= |k| <= 500 (996 tones). Its 16 pilots are at
+range of the 996-tone RU is 3 <= abs(k) <= 500 (996 tones). Its 16 pilots are at
 k = +-24, +-92, +-158, +-226, +-266, +-334, +-400 and +-468 (IEEE Std
 802.11ax-2021, clause 27, subclause "Pilot subcarriers", 996-tone RU); the
 other 980 occupied tones carry data (N_SD = 980).
@@ -183,7 +183,7 @@ buffers of the fill:
 * c(r,s) = (rs(u_I wg, 7), rs(u_Q wg, 7))
 
 G normalizes the correction by the number of streams, which equals the sum of
-|x(s)|^2 for unit-modulus known symbols. Without it, four orthogonal training
+abs(x(s))^2 for unit-modulus known symbols. Without it, four orthogonal training
 symbols on four streams give four times the channel.
 
 The smoother filters c across tones, for each (r, s), with the taps tap0 ...
