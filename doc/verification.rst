@@ -57,7 +57,9 @@ Run                     What it shows
 ``test=stalls``         random ``eq_ready`` (including 1, 0, 1 patterns) and random gaps on
                         ``tone_valid`` and ``llr_valid`` (R7)
 ``test=mods``           every modulation at 1 to 4 streams, with the worst LLR beats for
-                        X banking (BPSK one stream, beat 25); mapper latency assertion (R4)
+                        X banking (BPSK one stream, beat 25); pilot beats that cut into a
+                        partly gathered point and, at three streams, into a partly gathered
+                        tone; mapper latency assertion (R4)
 ``test=straddle``       a codeword that runs into the next symbol: tones without LLRs read as
                         unknown in the second update pass (R3)
 ``test=pilots``         a data symbol whose only iteration has pilots, H checked away from

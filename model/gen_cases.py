@@ -429,10 +429,16 @@ def case_mods():
         if number % 7 == 3:
             beats.insert(len(beats) // 2, (ice.data_tag(0), 0))
 
-        # once, pilots in the middle of the data, where a point is half gathered
+        # pilots in the middle of the data, once where a point is half gathered and once
+        # where a tone has its first stream and not its last
         if number == 5:
             middle = len(beats) // 2
             while middle * 16 % (nss * ice.point_bits(mod)) == 0:
+                middle += 1
+            beats[middle:middle] = pilot_beats
+        elif number == 15:
+            middle = (offset + window // 2) * nss * ice.point_bits(mod) // 16
+            while middle * 16 % (nss * ice.point_bits(mod)) < ice.point_bits(mod):
                 middle += 1
             beats[middle:middle] = pilot_beats
         else:
@@ -441,6 +447,8 @@ def case_mods():
         case.send_fill(beats, config=ice.config_word(nss, mod, 3))
         q = offset + int(case.rng.integers(window))
         case.check_h(int(ice.DATA_SLOT[ice.mapper_tone(q)]), int(case.rng.integers(4)))
+        if number == 15:
+            case.check_h(int(ice.DATA_SLOT[ice.mapper_tone(offset + window - 1)]), 1)
     return case
 
 

@@ -204,6 +204,7 @@ module ice_tb;
   // MONITOR STATE
   longint cycle;
   longint last_progress;
+  longint last_traffic;                     // last transfer on a streaming port
   bit monitors_on;
   bit known_outputs;                        // the power-on reset has acted, no output may be unknown
   int core_low_edges;
@@ -777,15 +778,18 @@ module ice_tb;
       tone_handshakes++;
       tones_since_reset++;
       last_progress = cycle;
+      last_traffic = cycle;
     end
     if (llr_take) begin
       llr_handshakes++;
       if (llr_tag[7] && (llr_tag[6:5] == FILL_DATA || llr_tag[6:5] == FILL_PILOT)) eq_fills_since_reset++;
       last_progress = cycle;
+      last_traffic = cycle;
     end
     if (eq_take) begin
       eq_handshakes++;
       last_progress = cycle;
+      last_traffic = cycle;
       if (!session_active || eq_index >= n_eq) begin
         fail($sformatf("eq beat %0b_%016h beyond the %0d expected", eq_last, eq_data, n_eq));
       end else begin
@@ -850,6 +854,12 @@ module ice_tb;
       if (monitors_on && cycle - last_progress > IDLE_LIMIT) begin
         fail($sformatf("watchdog: no transfer on any port for %0d clk cycles (eq beat %0d of %0d, tones %0d, LLR beats %0d, fill %0d, last STATUS %08h, tone_ready %b llr_ready %b)",
                        IDLE_LIMIT, eq_index, n_eq, tones_taken, llrs_taken, fill_now, last_status, tone_ready, llr_ready));
+        finish_bench();
+      end
+      // APB accesses alone keep the first watchdog quiet, so a session with output still due also watches the streaming ports.
+      if (monitors_on && session_active && !(session_fed && eq_index >= n_eq) && cycle - last_traffic > IDLE_LIMIT) begin
+        fail($sformatf("watchdog: no transfer on the streaming ports for %0d clk cycles of a session (eq beat %0d of %0d, tones %0d, LLR beats %0d, fill %0d, last STATUS %08h)",
+                       IDLE_LIMIT, eq_index, n_eq, tones_taken, llrs_taken, fill_now, last_status));
         finish_bench();
       end
       if (cycle > max_cycles) begin
@@ -1030,6 +1040,7 @@ module ice_tb;
   task automatic run_session(input bit final_checks);
     clear_session();
     session_abort = 1'b0;
+    last_traffic = cycle;
     session_active = 1'b1;
     session_start = cycle;
     fork
@@ -1663,6 +1674,7 @@ module ice_tb;
     int unused;
     cycle = 0;
     last_progress = 0;
+    last_traffic = 0;
     errors = 0;
     eq_mismatches = 0;
     h_mismatches = 0;
