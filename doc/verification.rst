@@ -82,3 +82,34 @@ RTL assertions
 * ``ice_equalizer``: every tone's last beat enters the output register within 24
   cycles of its first operand read, with no back-pressure.
 * ``ice_smoother``: the H write queue never overflows.
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutation run catches 29 of 30 mutants over all modules
+and 14 of 20 in control logic, which meets both bars. Seven mutants survive.
+We read the RTL around each and found no port-visible change, so no test at
+the ports can catch them. They stay listed here.
+
+===  ==========================================  ====================================================
+No.  Mutant                                      Why the ports cannot see it
+===  ==========================================  ====================================================
+19   clock gate test pin of a lane's square      the gate only opens in cycles whose loads nothing
+     registers inverted                          reads (power only)
+90   reset of the residual's stream delay lost   reloaded every cycle after reset and read only with
+                                                 a valid record
+93   mapper's pilot and data switch stuck at 0   a switch needs an idle mapper, and idle already
+     on the tone bank select                     forces the record count to 0
+98   ``!fill_open`` in the sequencer's fill      the fill's full and active states are set and
+     start stuck at 1                            cleared together, so the term is redundant
+102  accumulator clock gate enable inverted      the accumulator is already 0 at every pass start
+     at pass start                               (power only)
+106  auxiliary access busy flag lasts one        repeated reads return the same word before the
+     cycle                                       sequencer can issue a new request
+112  fetch copies ``zero_h`` one cycle early     the value is read only after the previous pass has
+                                                 drained
+===  ==========================================  ====================================================
+
+Three mutants in the ``apb`` run (18, 97 and 111) are caught by the time-out
+rather than by a failure message, because the run does not stop at its error
+limit.
