@@ -52,7 +52,7 @@ cp -r "$stages" "$work/in/stages"
   echo "unset_registers: chosen_after_reset"
   echo "hints: ['in/stages']"
   echo "threads: 8"
-  echo "budget_wall_s: 2400"
+  echo "budget_wall_s: 1200"
   echo "report_json: report.json"
 } > "$work/job.yaml"
 
