@@ -4,3 +4,4 @@ run,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,synth_cells,pla
 002-output-registers,2,place,0.0131,0.000,0.0086,,,19151.1,107895,120989,15.61
 003-placed-baseline,2,place,0.0022,0.000,0.0065,,,19380.0,108712,123285,14.00
 004-latency-two-lanes,2,place,0.0106,0.000,0.0068,,,19432.1,109887,123907,15.71
+005-equivalence,2,place,0.0106,0.000,0.0068,,,19432.1,109887,123907,15.71
