@@ -1,5 +1,6 @@
 BUILD := build/ice
 PYTHON := python3
+PYTHON_KLAYOUT := $(or $(PYTHON_EXE),python3)
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
@@ -13,13 +14,20 @@ endif
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_128x64.lef
 LAYOUT_ENV := ICE_BUILD=$(BUILD) ICE_NETLIST=$(BUILD)/1_synth.v
+# SRAM clock pins lead the register mean by this much at SS (doc/floorplan.rst).
+SRAM_OFFSET_PS := 70
 
-.PHONY: all synth floorplan place early check picture clean FORCE
-all: place
+.PHONY: all synth floorplan place cts route eco final gds early check scan targets picture signoff clean FORCE
+all: final
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 # SIGNATURES
 # A stage runs again only when the content of its inputs or its tool changes.
@@ -41,6 +49,25 @@ $(BUILD)/3_place.sig: $(BUILD)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow
         flow/metrics.tcl constraints/func.sdc tools/tools.mk FORCE
 	$(call signature,$(LAYOUT_VERSION))
 
+$(BUILD)/4_cts.sig: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_report.tcl flow/settings.tcl \
+        flow/metrics.tcl scripts/sram_tree_views.py constraints/func.sdc tools/tools.mk FORCE
+	$(call signature,$(LAYOUT_VERSION) $(SRAM_OFFSET_PS))
+
+$(BUILD)/5_route.sig: $(BUILD)/4_cts.odb flow/route.tcl flow/clock_report.tcl flow/settings.tcl \
+        flow/metrics.tcl constraints/func.sdc tools/tools.mk FORCE
+	$(call signature,$(LAYOUT_VERSION))
+
+$(BUILD)/5_eco.sig: $(BUILD)/5_route.odb flow/eco.tcl flow/clock_report.tcl flow/settings.tcl \
+        flow/metrics.tcl constraints/func.sdc tools/tools.mk FORCE
+	$(call signature,$(LAYOUT_VERSION))
+
+$(BUILD)/6_final.sig: $(BUILD)/5_eco.odb flow/final.tcl flow/clock_report.tcl flow/settings.tcl \
+        flow/metrics.tcl constraints/func.sdc tools/tools.mk FORCE
+	$(call signature,$(LAYOUT_VERSION))
+
+$(BUILD)/6_final.gds.sig: $(BUILD)/6_final.def scripts/def_to_gds.py FORCE
+	$(call signature,$(shell $(PYTHON_KLAYOUT) -c 'import klayout.db; print(klayout.db.__version__)' 2>&1))
+
 # STAGES
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sig
 	@mkdir -p $(BUILD)/1_synth
@@ -55,6 +82,28 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sig
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.sig
 	$(LAYOUT_ENV) $(call layout,flow/place.tcl) > $(BUILD)/logs/3_place.log 2>&1
+
+# The tree builder reads SRAM views with the early offset as a clock-tree path.
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.sig
+	$(PYTHON) scripts/sram_tree_views.py --offset-ps $(SRAM_OFFSET_PS) --out $(BUILD)/sram_tree_views \
+	    $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeram7_128x64.lib > $(BUILD)/logs/4_cts.log
+	$(LAYOUT_ENV) $(call layout,flow/cts.tcl) >> $(BUILD)/logs/4_cts.log 2>&1
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.sig
+	$(LAYOUT_ENV) $(call layout,flow/route.tcl) > $(BUILD)/logs/5_route.log 2>&1
+
+$(BUILD)/5_eco.odb: $(BUILD)/5_eco.sig
+	$(LAYOUT_ENV) $(call layout,flow/eco.tcl) > $(BUILD)/logs/5_eco.log 2>&1
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/6_final.sig
+	$(LAYOUT_ENV) $(call layout,flow/final.tcl) > $(BUILD)/logs/6_final.log 2>&1
+
+# The SRAMs have LEF views alone, so they stream as empty cells.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.gds.sig
+	$(PYTHON_KLAYOUT) scripts/def_to_gds.py --def $(BUILD)/6_final.def --lyt $(PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
+	    --gds $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --top ice --out $@ > $(BUILD)/logs/6_gds.log 2>&1
 
 # CHECKS AND PICTURES
 check: $(BUILD)/3_place.odb

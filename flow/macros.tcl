@@ -40,12 +40,16 @@ foreach {band y} [list $north_band [expr {$core_top - $sram_height}] $south_band
 
 # COEFFICIENTS
 # The two coefficient macros stand one above the other in the middle of the
-# spine, west of the smoother, mirrored so that their pins face it.
+# spine, west of the smoother, mirrored so that their pins face it. A gap of
+# two rows between them gives the router access to the pins next to their
+# common edge, where abutted macros left a spacing fault.
 set coef_height 21.6
+set coef_gap 2.16
 set coef_x [expr {$core_left + round(0.72 * $core_width / 0.054) * 0.054}]
 set spine_middle [expr {round(($core_bottom + $core_height / 2) / 0.048) * 0.048}]
 place_macro -macro_name [dict get $srams c_macro0] -location [list $coef_x $spine_middle] -orientation MY
-place_macro -macro_name [dict get $srams c_macro1] -location [list $coef_x [expr {$spine_middle - $coef_height}]] -orientation MY
+place_macro -macro_name [dict get $srams c_macro1] \
+    -location [list $coef_x [expr {$spine_middle - $coef_height - $coef_gap}]] -orientation MY
 set srams [dict remove $srams c_macro0 c_macro1]
 
 if {[dict size $srams]} {

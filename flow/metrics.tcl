@@ -10,6 +10,7 @@ foreach inst [$block getInsts] {
         incr taps
         continue
     }
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
     incr placed
     if {![$master isBlock]} {
         set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]

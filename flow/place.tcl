@@ -27,7 +27,10 @@ foreach pair {6 7} {
 # OUTPUT REGISTERS
 # The output registers are held beside the equalized pins, in the north half of
 # the spine's east end, so that the longer routes to the north edge in the ECO
-# fit the output budget without moving a flop.
+# fit the output budget without moving a flop. The FIFO's read pointer, its
+# one-hot select and both clock gates that eq_ready enables go with them,
+# because those gates stand well ahead of the registers in the clock tree and
+# leave eq_ready little more than its own wire.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set region [odb::dbRegion_create $block output_registers]
@@ -35,7 +38,9 @@ odb::dbBox_create $region [expr {round(($core_right - 12) * $dbu)}] [expr {round
     [expr {round($core_right * $dbu)}] [expr {round($spine_top * $dbu)}]
 set group [odb::dbGroup_create $region output_registers]
 foreach inst [$block getInsts] {
-    if {[regexp {^u_out[./]eq_(data|valid|last)\M} [$inst getName]]} { $group addInst $inst }
+    if {[regexp {^u_out[./](eq_(data|valid|last)|read_ptr|read_select|out_pop|u_data_icg|u_select_icg)\M} [$inst getName]]} {
+        $group addInst $inst
+    }
 }
 puts "output registers held at the east edge: [llength [$group getInsts]]"
 

@@ -12,15 +12,33 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_128x64.lef
 
-foreach vt {R L SL} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+# CORNERS
+# Placement is timed at SS alone. From the clock tree on, a stage sets
+# corners to {ss ff} before it sources this file, so that hold is repaired at
+# FF too. The SRAMs have one typical view, which serves both corners.
+if {![info exists corners]} {
+    set corners {ss}
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+if {![info exists sram_libraries]} {
+    set sram_libraries [list $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_128x64.lib]
+}
+foreach corner $corners {
+    set tag [string toupper $corner]
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {R L SL} {
+        read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
+        read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
+        read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz
+        read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz
+        read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+    }
+    foreach library $sram_libraries {
+        read_liberty {*}$scope $library
+    }
+}
 
 # CELLS
 # DFFHQx4 has no scan twin, and the cells below x1 crowd the pins of M1 and M2.

@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 from pathlib import Path
 
 parser = argparse.ArgumentParser()
 parser.add_argument("metrics", help="the stage's .metrics file")
 parser.add_argument("--pending", default="signoff/pending")
+parser.add_argument("--checks", help="the stage's .checks file of counts that must be zero")
+parser.add_argument("--log", help="the stage's log, read for constraints that match nothing")
 args = parser.parse_args()
 
 path = Path(args.metrics)
@@ -44,6 +47,50 @@ for figure, key in (("wns_ns", "setup"), ("hold_ns", "hold")):
         print(f"OPEN {stage} {figure} {value:+.4f} (listed as {row})")
     else:
         print(f"FAIL {stage} {figure} {value:+.4f}, not listed as {row} in {pending}")
+        failed = True
+
+# COUNTS
+# Each must be zero unless signoff/pending lists it as STAGE_KEY.
+counts = {}
+if args.checks:
+    checks = Path(args.checks)
+    if not checks.is_file():
+        print(f"FAIL {checks}: missing")
+        failed = True
+    else:
+        for line in checks.read_text().splitlines():
+            parts = line.split()
+            if len(parts) != 2 or not parts[1].lstrip("-").isdigit():
+                print(f"FAIL {checks}: unreadable line {line!r}")
+                failed = True
+                continue
+            counts[parts[0]] = int(parts[1])
+        for key in ("router_drc", "wiring_faults", "unrouted_nets", "unpowered_pins", "illegal_placement",
+                    "unconstrained_endpoints"):
+            if key not in counts:
+                print(f"FAIL {stage} {key}: missing from {checks}")
+                failed = True
+
+if args.log:
+    log = Path(args.log)
+    if not log.is_file():
+        print(f"FAIL {log}: missing")
+        failed = True
+    else:
+        unmatched = [line for line in log.read_text(errors="replace").splitlines()
+                     if re.search(r"\b(not found|matches nothing|no objects? (matched|found))\b", line, re.I)]
+        counts["unmatched_constraints"] = len(unmatched)
+        for line in unmatched[:5]:
+            print(f"  {line}")
+
+for key, value in counts.items():
+    row = f"{stage}_{key}"
+    if value == 0:
+        print(f"PASS {stage} {key} 0")
+    elif row in listed:
+        print(f"OPEN {stage} {key} {value} (listed as {row})")
+    else:
+        print(f"FAIL {stage} {key} {value}, not listed as {row} in {pending}")
         failed = True
 
 sys.exit(1 if failed else 0)

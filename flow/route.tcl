@@ -1,0 +1,56 @@
+set corners {ss ff}
+source flow/settings.tcl
+source flow/clock_report.tcl
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_routing_layers -signal M2-M7 -clock M4-M7
+# Estimates from here on follow the extraction rules that sign-off uses.
+set_extraction_rules_file $platform/rcx_patterns.rules
+
+# GLOBAL ROUTE
+# M2 and M3 lose more capacity than the layers above, because the cells' pins
+# and the M2 rails crowd them.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+global_route -congestion_report_file $build/5_route.congestion.rpt
+estimate_parasitics -global_routing
+report_wns
+report_tns
+
+# REPAIR ON GLOBAL ROUTES
+# Threshold swaps stop at the clock tree, which leaves SLVT near 24% of the
+# cells, under the quarter that the specification allows.
+repair_design
+repair_timing -setup -setup_margin 5 -skip_vt_swap
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+global_route -congestion_report_file $build/5_route.congestion.rpt
+estimate_parasitics -global_routing
+report_wns
+report_tns
+report_worst_slack -min
+
+# DETAILED ROUTE
+# The technology has no antenna rules, so the router's antenna step checks nothing here.
+detailed_route -output_drc $build/5_route.drc.rpt -droute_end_iter 64
+check_antennas -report_file $build/5_route.antenna.rpt
+set opens [check_wiring]
+puts "route: $opens wiring faults"
+
+# REPORTS
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $build/5_route.paths.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $build/5_route.hold.rpt
+report_tns
+report_wns
+report_worst_slack -min
+clock_report $build/5_route.clock.rpt 5_route
+set stage 5_route
+source flow/metrics.tcl
+
+write_db $build/5_route.odb
+write_def $build/5_route.def
