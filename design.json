@@ -68,7 +68,8 @@
       "+test=pilots",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=apb"
+      "+test=apb",
+      "+test=limits"
     ],
     "timescale": "1ns/1ps"
   },

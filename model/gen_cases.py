@@ -46,6 +46,7 @@ COEF_SETS = {
     3: ([0, 512, 3584, 6656, 4096, 1536, 0], 0),
     5: ([-700, 1300, 4300, 6300, 4400, 1500, -716], 0),
     9: ([1000, 3600, 7000, 8400, 7400, 4000, 1368], 1),
+    64: ([12000, 14000, 16000, 16383, 16000, 14000, 12000], 0),
     77: ([2048, 4096, 6144, 8192, 6144, 4096, 2048], 1),
     127: ([0, 0, 0, 16384, 0, 0, 0], 0),
 }
@@ -532,6 +533,41 @@ def case_apb():
     return case
 
 
+def case_limits():
+    """Arithmetic at its limits: a strong channel, a smoother gain near 6 and a noise of
+    one LSB, so that the smoothed correction, the new H and the SINR all saturate."""
+    case = Case(9)
+    nss, sigma2 = 1, 1 / 4096
+    case.setup(nss, 2, 64, 1, [64])
+
+    # two antennas near full scale, of both signs on I and Q
+    h = np.zeros((ice.SLOTS, ice.ANTENNAS, ice.STREAMS), complex)
+    h[:, 0, 0] = 7.5 - 7.25j
+    h[:, 1, 0] = -7.0 + 6.5j
+    h[:, 2, 0] = 0.3 + 0.1j
+    h[:, 3, 0] = -0.2 + 0.25j
+    case.training(h, nss, 0.0, ltf_sequence(case.rng))
+    assert case.model.h[ice.DATA_SLOT[100], 0, 0].tolist() == [32767, -32768]
+    assert case.model.h[ice.DATA_SLOT[100], 1, 0].tolist() == [-32768, 32767]
+
+    # a data fill of known symbols, in beats whose count field lies above 16
+    symbol = training_symbol(nss, 0, ltf_sequence(case.rng))
+    case.send_symbol(receive(case.rng, h, symbol.x, sigma2))
+    beats = beats_of(known_llrs(symbol.pilot_values()), pilot=True)
+    for number, (tag, data) in enumerate(beats_of(known_llrs(symbol.known_data_values()), known=True)):
+        if tag & 0x1F == 16 and number % 3 == 0:
+            tag |= 16 + int(case.rng.integers(1, 16))
+        beats.append((tag, data))
+    case.send_fill(beats + [end_beat(ice.FILL_DATA, 1)])
+    saturated = sum(beat[1] >> 24 & 0xFF == 255 for beat in case.model.eq_beats)
+    case.notes.append(f"{saturated} of {len(case.model.eq_beats)} output beats at SINR 255")
+    assert saturated > 0
+
+    for slot, antenna in ((12, 0), (13, 1), (300, 0), (300, 1), (509, 2), (700, 1), (1011, 0)):
+        case.check_h(slot, antenna)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -541,6 +577,7 @@ CASES = {
     "core_reset": lambda: case_replay(6, 5, 3, 1e-3),
     "apb_reset": lambda: case_replay(7, 4, 0, 4e-3),
     "apb": case_apb,
+    "limits": case_limits,
 }
 
 

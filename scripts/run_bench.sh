@@ -19,7 +19,7 @@ for arg in "$@"; do
   esac
 done
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload stalls mods straddle pilots core_reset apb_reset apb)
+  tests=(workload stalls mods straddle pilots core_reset apb_reset apb limits)
 fi
 
 period_ns=0.7407

@@ -203,6 +203,7 @@ module ice_tb;
 
   // MONITOR STATE
   longint cycle;
+  real clk_edge_ns;                         // time of the latest rising clk edge
   longint last_progress;
   longint last_traffic;                     // last transfer on a streaming port
   bit monitors_on;
@@ -303,6 +304,10 @@ module ice_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  always @(posedge clk) begin
+    clk_edge_ns = $realtime;
   end
 
   task automatic wait_clk(input int count);
@@ -1311,6 +1316,40 @@ module ice_tb;
     end
   endtask
 
+  // presetn in the pclk cycle in which a COEF read raises its request, so that the request lasts one
+  // pclk cycle. The read starts from pclk edges spread over twelve positions within a clk cycle, as
+  // far as the clock ratio gives them. At some of them the core sees the request fall before the
+  // memory answers, and it must then finish the read and drop the result.
+  task automatic apb_reset_request_sweep(input int set, input logic [63:0] word);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic error;
+    int waits;
+    bit aborted;
+    for (int position = 0; position < 12; position++) begin
+      for (int waited = 0; waited < 64; waited++) begin
+        @(posedge pclk);
+        if (int'($floor(12.0 * ($realtime - clk_edge_ns) / period_ns)) % 12 == position) break;
+      end
+      fork
+        begin
+          apb_transfer(1'b0, coef_addr(0, set, 0), 32'h0, data, error, waits, aborted);
+          if (!aborted && (error !== 1'b0 || data !== word[31:0])) begin
+            fail($sformatf("COEF read completed under presetn at clk position %0d: data %08h error %0b", position, data, error));
+          end
+        end
+        begin
+          repeat (4) @(posedge pclk);
+          #(APB_HALF_NS * 0.6);
+          pulse_apb_reset(APB_RESET_MIN);
+        end
+      join
+      apb_read(ADDR_STATUS, status, error);
+      if (error !== 1'b0 || status[0] !== 1'b0) fail($sformatf("STATUS after presetn at clk position %0d: %08h error %0b", position, status, error));
+      coef_expect(0, set, word, $sformatf("after presetn at the request, clk position %0d", position));
+    end
+  endtask
+
   // rst_n at each clk cycle of a COEF read: the read ends with apb_pslverr or with its data
   task automatic core_reset_sweep(input int set, input logic [63:0] word);
     logic [31:0] data;
@@ -1392,6 +1431,7 @@ module ice_tb;
     coef_write(0, set, word);
     coef_write(1, set, word);
     apb_reset_sweep(set, word);
+    apb_reset_request_sweep(set, word);
     coef_write(0, set, word);
     coef_write(1, set, word);
     core_reset_sweep(set, word);
@@ -1673,6 +1713,7 @@ module ice_tb;
   initial begin : main
     int unused;
     cycle = 0;
+    clk_edge_ns = 0.0;
     last_progress = 0;
     last_traffic = 0;
     errors = 0;
