@@ -29,6 +29,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the byte offset of a 32-bit register address, which the interface ignores"
+
+[power]
+mode = "func"
+macro_mw.fakeram_256x128 = 3.5
+macro_mw.fakeram7_128x64 = 3.5
+
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
@@ -73,3 +83,48 @@ reason = "held while the request is high; taken in clk only after the synchroniz
 scheme = "qualified"
 from = ["u_seq.acc_rdata", "u_seq.acc_err"]
 reason = "held while the acknowledge is high; taken in pclk only after the synchronized acknowledge"
+
+[[coverage.exclude]]
+module = "ice_fetch"
+text = ["if (5'(pos) + 5'(l) >= 5'd16) begin", "end else if (issue_prefix) begin", "if ((int'(issue_phase) + l) / 4 == k) begin", "slot = group[2] ? nxt_tone.slot", "flush = group[2] ? nxt_tone.flush", "sel[l].flush <= in_nxt ?", "sel[l].last <= in_nxt ?", "sel[l].slot <= in_nxt ?"]
+reason = "At LANES = 2 the position within a tone steps by two, so the two lanes of a cycle always belong to one tone. No lane reaches into the next tone, no prefix is issued, and one H port serves every cycle."
+
+[[coverage.exclude]]
+module = "ice_equalizer"
+text = ["if (in_next[s][i]) begin"]
+reason = "At LANES = 2 the last coefficient of a tone always falls in the last lane, so no lane of the same cycle carries the next tone."
+
+[[coverage.exclude]]
+module = "ice_smoother"
+text = ["if (count != k) begin"]
+reason = "At LANES = 2 the smoother pushes an H word at most every second cycle and the lanes read H only every second cycle, so a held write goes out in the next cycle and the queue never holds two words."
+
+[[coverage.exclude]]
+module = "ice_smoother"
+text = ["if (count < QUEUE) begin"]
+reason = "The else arm is a write queue overflow, which the smoother's assertion shows never happens."
+
+[[coverage.exclude]]
+module = "ice_mapper"
+text = ["assign nss_setting =", "assign mod_setting ="]
+reason = "The APB side sends NSS as 1 to 4 and turns MOD 7 into 6, so these clamps never act."
+
+[[coverage.exclude]]
+module = "ice_mapper_point"
+text = ["if (rounded > 17'sd2047) begin", "end else if (rounded < -17'sd2048) begin"]
+reason = "The largest mean is about 1,234 (a 4096-QAM corner point at full certainty), well inside the 12-bit range, so the clamp never acts."
+
+[[coverage.exclude]]
+module = "ice_mapper_point"
+text = ["variance_rounded[8] ?"]
+reason = "The variance reaches 128 at most (no information on any bit) for every modulation, so bit 8 is never set."
+
+[[coverage.exclude]]
+module = "ice_seq"
+text = ["default: begin"]
+reason = "Defensive default of the access state machine, which only ever holds its five named states."
+
+[[coverage.exclude]]
+module = "ice_apb"
+text = ["if (!acc_ack_sync) begin"]
+reason = "The core drops its acknowledge within about five clk cycles of the request falling. With 6.75 clk cycles to a pclk cycle it is low again before the pclk side leaves its two check cycles, so a new access never waits for it."
