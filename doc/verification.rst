@@ -69,10 +69,21 @@ Run                     What it shows
                         in the first cycle after the reset, then a fresh packet (R5)
 ``test=apb_reset``      ``presetn`` alone mid-pass with ``eq_ready`` low, busy read and a write
                         in the first cycle after it, both resets at their minimum length alone
-                        and together from a random start state (R6)
+                        and together from a random start state (R6); ``presetn`` in the
+                        ``pclk`` cycle in which a ``COEF`` read raises its request, started
+                        from ``pclk`` edges at twelve positions within a ``clk`` cycle, so
+                        that the core finishes some of these reads after the request has
+                        fallen and drops the result
 ``test=apb``            every register and the coefficient window, also while busy and during
                         a core reset
+``test=limits``         a channel near full scale and a tap set with a gain near 6, which
+                        saturate the smoothed correction and the new H at both signs, then a
+                        data fill of known symbols with ``NOISE`` = 1, which gives SINR 255;
+                        LLR beats with count fields of 17 to 31
 ======================  ======================================================================
+
+The nine runs take about 25 s together in Verilator (24.2 s summed from the
+run logs of ``signoff run signoff/ice.toml --only bench``).
 
 RTL assertions
 --------------
@@ -87,7 +98,9 @@ Surviving mutants
 -----------------
 
 The sign-off command's mutation run catches 29 of 30 mutants over all modules
-and 14 of 20 in control logic, which meets both bars. Seven mutants survive.
+and 14 of 20 in control logic, which meets both bars. The ``limits`` run and
+the request sweep in ``apb_reset`` left these counts as they were. Seven
+mutants survive.
 We read the RTL around each and found no port-visible change, so no test at
 the ports can catch them. They stay listed here.
 
@@ -113,3 +126,151 @@ No.  Mutant                                      Why the ports cannot see it
 Three mutants in the ``apb`` run (18, 97 and 111) are caught by the time-out
 rather than by a failure message, because the run does not stop at its error
 limit.
+
+Coverage
+--------
+
+We measure line and branch coverage over all runs together with::
+
+    signoff run signoff/ice.toml --only coverage -j 2 --out build/signoff/coverage-work
+
+and read ``coverage/uncovered.txt`` in that folder. The bar is 90% of the
+lines and 90% of the branches. At ``LANES`` = 2 we get:
+
+===================================  =======================  ======================
+Runs                                 Lines                    Branches
+===================================  =======================  ======================
+eight runs, no exclusions            98.4% (1,831 of 1,860)   96.2% (664 of 690)
+nine runs, with the exclusions       100% (1,830 of 1,830)    99.8% (653 of 654)
+===================================  =======================  ======================
+
+The ``limits`` run and the request sweep in ``apb_reset`` reach the smoother's
+saturation of the correction and of the new H at both signs, the upper SINR
+clamp, the mapper's clamp of a count above 16 and the sequencer's dropped
+access after ``presetn``.
+
+The exclusions stand at the end of ``signoff/ice.toml``. An exclusion takes
+every point on a line that holds its text, so the covered arm of the same
+``if`` leaves the count as well (36 points in all, as the sign-off notes list
+them).
+
+====================  ==========================================  ================================================
+Module                Code                                        Why no input reaches it
+====================  ==========================================  ================================================
+``ice_fetch``         lanes past the end of a tone, the prefix    at ``LANES`` = 2 the position in a tone steps
+                      issue, the second H port                    by two, so both lanes of a cycle belong to one
+                                                                  tone
+``ice_equalizer``     norms of a lane that holds the next tone    at ``LANES`` = 2 the last coefficient of a tone
+                                                                  is always in the last lane
+``ice_smoother``      a queue entry moving up                     at ``LANES`` = 2 a word is pushed at most every
+                                                                  second cycle and H is read every second cycle,
+                                                                  so the queue never holds two words
+``ice_smoother``      write queue overflow                        never happens, which the smoother's assertion
+                                                                  checks
+``ice_mapper``        clamps of ``NSS`` and ``MOD``               the APB side sends ``NSS`` 1 to 4 and turns
+                                                                  ``MOD`` 7 into 6
+``ice_mapper_point``  12-bit clamp of the mean                    the largest mean is about 1,234 (a 4096-QAM
+                                                                  corner point at full certainty)
+``ice_mapper_point``  variance above 255                          the variance is at most 128 for every
+                                                                  modulation
+``ice_seq``           default of the access state machine         only its five named states are ever held
+``ice_apb``           a new core access waiting for the old       the core drops its acknowledge within about
+                      acknowledge                                 five ``clk`` cycles of the request, before the
+                                                                  ``pclk`` side leaves its two check cycles
+====================  ==========================================  ================================================
+
+The first three rows rest on ``LANES`` = 2. At other sizes some of these
+lines can be reached (a cycle spans two tones at 3, 5 and 6 lanes, and the
+smoother pushes a word every cycle at 4), so a change of ``LANES`` needs a new
+measurement and a review of those entries.
+
+One branch is left uncovered and not excluded. In ``ice_seq`` the ``ACC_ARM``
+state waits for a request left over from before a core reset. The APB side
+withdraws its request within about 20 ns of ``rst_n`` falling (two ``pclk``
+edges to see the reset and one to drop the request), while a core reset of
+the minimum length lasts 32 ``clk`` cycles (23.7 ns) plus the synchronizer.
+Only a reset shorter than its minimum would reach the branch. An exclusion
+would match the same line text in the ``ACC_MEMORY`` and ``ACC_DONE`` states
+too, whose arms are covered, so we leave it as it is.
+
+Target checks
+-------------
+
+The sign-off command leaves some targets of *ICE block specification* and of
+the floorplan unmeasured, so ``scripts/check_targets.py`` measures them from
+the layout and from bench logs. It prints one line a target (``PASS`` or
+``FAIL``, the key, the figure, the limit) with notes indented below it, and
+exits with 1 on a failure whose key does not stand in ``signoff/pending``. A
+target whose input is missing or cannot be read fails.
+
+=========================  ===============  ==============================================  ======================
+Key                        Input            Figure                                          Limit
+=========================  ===============  ==============================================  ======================
+``utilization``            DEF, floorplan   area of standard cells and taps over the core   66% +- 1 point
+                                            area less the macros
+``aspect_ratio``           DEF, floorplan   core width over core height                     1.5 +- 2%
+``slvt_share``             DEF              ``*_ASAP7_75t_SL`` cells over placed cells      25%
+                                            (macros in, taps and fill out)
+``pin_plan``               DEF              signal pins off their planned edge and layer    0
+``llr_to_write_cycles``    latency runs     worst LLR beat to soft-symbol write             section "Latency
+                                                                                            bounds"
+``read_to_output_cycles``  latency runs     worst first operand read to output register     section "Latency
+                                                                                            bounds"
+``symbol_rate``            workload run     ``iteration_cycles`` x ``lanes``                section "Symbol
+                                                                                            schedule and
+                                                                                            throughput"
+=========================  ===============  ==============================================  ======================
+
+We run it after the layout and the two kinds of bench run::
+
+    scripts/run_bench.sh workload
+    scripts/run_latency.sh
+    python3 scripts/check_targets.py
+    python3 tests/unit/test_check_targets.py
+
+By default it reads ``build/ice/6_final.def`` when that exists and
+``build/ice/3_place.def`` otherwise, the floorplan figures in
+``build/ice/2_floorplan.json``, and the logs ``build/tb/workload.log``,
+``build/latency/workload.log`` and ``build/latency/mods.log``. ``--def``,
+``--floorplan`` and ``--bench-log`` name other inputs, and ``--only layout``
+or ``--only bench`` runs one half.
+
+* The core size comes from the floorplan figures, which are used only when the
+  DEF's die is that core plus its margins. Fill and decap cells are left out of
+  the utilization, taps are counted. The utilization and the SLVT share need
+  every component placed, so they fail on the floorplan's DEF.
+* The core height moves in steps of 2.16 um (8 rows), about 1% of it, so a
+  core sized at 3:2 lands within 1% of it. The aspect check allows two steps.
+* The pin plan is the one in *ICE floorplan*, section "Pins": tones on the west
+  edge and equalized outputs on the east edge on M4 and M6, LLRs on the north
+  edge and APB, clocks, resets and scan on the south edge on M5 and M7, with
+  131, 106, 67 and 119 pins. Every signal pin must belong to one of these
+  interfaces, and neither layer of an edge may carry more than 60% of its
+  pins. Positions along an edge are checked by ``scripts/check_floorplan.py``.
+* ``symbol_rate`` needs every workload log to end in ``BENCH PASS``, because
+  the run itself fails when a symbol falls behind.
+
+Latency probe
+~~~~~~~~~~~~~
+
+The two latency bounds start or end inside the design, and neither the RTL nor
+the sign-off testbench prints them. ``scripts/run_latency.sh`` therefore
+simulates the ``workload`` and ``mods`` runs once more, with
+``tb/latency_probe.sv`` bound into ``ice``, and leaves the logs in
+``build/latency``. The probe prints ``FIGURE llr_to_write_cycles`` and
+``FIGURE read_to_output_cycles`` at the end of the run.
+
+* LLR path: the probe follows the beats that the mapper's own assertion
+  follows (taken while no other beat waits), counts from the edge at which the
+  beat is taken, and stops at the edge at which the soft-symbol macro of the
+  tone's bank takes a write at the tone's address. A tone that is never written
+  counts with its age at the end of the run.
+* Equalizer path: first reads and finished tones pair up in order, as in the
+  equalizer's assertion, and the count stops at the edge at which the tone's
+  last beat enters the output register, following the beats through the output
+  FIFO. The ``workload`` run holds ``eq_ready`` high, so this path sees no
+  back-pressure.
+
+The worst figure of all the logs is printed, but the check fails when a log
+that holds it does not end in ``BENCH PASS``. A path that no run measured
+prints no figure, and its check then fails too.
