@@ -7,33 +7,35 @@ step() {
   echo "=== $1 ($(date -u +%H:%M:%S))"
 }
 
-step "reference model"
+step "reference model and check scripts"
 python3 tests/test_model.py
+python3 tests/unit/test_check_targets.py
 
-step "sign-off: lock, design, bench, mutants"
-signoff run signoff/ice.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+step "sign-off: lock, design, bench, mutants, coverage"
+signoff run signoff/ice.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function
 
-step "flow through placement"
-make place check
+step "four-state check of the control outputs"
+scripts/run_xcheck.sh
 
-step "placed slack against the pending list"
-python3 scripts/check_stage.py build/ice/3_place.metrics
+step "flow through detailed routing, the timing ECO and fill"
+make final gds check
+
+step "layout counts and slack against the pending list"
+python3 scripts/check_stage.py build/ice/6_final.metrics --checks build/ice/6_final.checks \
+    --log build/ice/logs/6_final.log
 
 step "sign-off: early checks on the placed design"
-signoff run signoff/ice.toml --early build/ice/3_place.def -j 8
+signoff run signoff/ice.toml --early build/ice/3_place.def -j 8 --out build/signoff/ci-early
 
-step "equivalence of the placed netlist to the RTL"
-# No answer within the budget (exit 2) passes only as a listed open item; a
-# difference (exit 1) or a checker that can't run always fails.
-status=0
-tools/equiv.sh build/ice/3_place.v build/ice/1_synth/stages build/equiv || status=$?
-if [ $status -ne 0 ]; then
-  if [ $status -eq 2 ] && grep -q '^equivalence_placed ' signoff/pending; then
-    echo "OPEN equivalence_placed: no answer within the budget, listed in signoff/pending"
-  else
-    echo "FAIL equivalence (exit $status)"
-    exit $status
-  fi
-fi
+step "scan shift through every chain of the final netlist"
+scripts/run_scan_sim.sh build/ice/6_final.v build/ice/scan_chains.txt build/scan/final
+
+step "targets that the sign-off does not measure"
+scripts/run_bench.sh workload
+scripts/run_latency.sh
+python3 scripts/check_targets.py --def build/ice/6_final.def
+
+step "equivalence of the final netlist to the RTL"
+tools/equiv.sh build/ice/6_final.v build/ice/1_synth/stages build/equiv
 
 step "done"

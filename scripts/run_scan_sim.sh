@@ -54,9 +54,17 @@ if [ -n "$broken" ]; then
   netlist=$work/broken.v
 fi
 
+# Repair may move the clock gates to other threshold voltages, which take the
+# same model under their own names.
+for vt in L SL; do
+  sed "s/\bICGx2_ASAP7_75t_R\b/ICGx2_ASAP7_75t_$vt/" tb/models/ICGx2_ASAP7_75t_R.sv > "$work/ICGx2_ASAP7_75t_$vt.sv"
+done
+
 {
   echo "$work/cells.v"
   echo tb/models/ICGx2_ASAP7_75t_R.sv
+  echo "$work/ICGx2_ASAP7_75t_L.sv"
+  echo "$work/ICGx2_ASAP7_75t_SL.sv"
   echo tb/models/fakeram_256x128.sv
   echo tb/models/fakeram7_128x64.sv
   echo "$netlist"
