@@ -17,7 +17,7 @@ LAYOUT_ENV := ICE_BUILD=$(BUILD) ICE_NETLIST=$(BUILD)/1_synth.v
 # SRAM clock pins lead the register mean by this much at SS (doc/floorplan.rst).
 SRAM_OFFSET_PS := 70
 
-.PHONY: all synth floorplan place cts route eco final gds early check scan targets picture signoff clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views early check picture signoff clean FORCE
 all: final
 
 synth: $(BUILD)/1_synth.v
@@ -105,6 +105,25 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.gds.sig
 	    --gds $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	    --top ice --out $@ > $(BUILD)/logs/6_gds.log 2>&1
 
+# HAND-OFF VIEWS
+# Liberty at each corner, abstract LEF, constraints and netlist, beside the
+# GDS and the SPEF of the final stage.
+views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	for corner in ss ff; do \
+	    ICE_CORNER=$$corner $(LAYOUT_ENV) $(call layout,flow/views.tcl) > $(BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(BUILD)/6_final.gds $(BUILD)/6_final.spef $(BUILD)/views/
+
+# SIGN-OFF
+# The whole sign-off run and the project's own checks, from the sources to GDS.
+signoff: views
+	signoff run signoff/ice.toml -j 2 --out build/signoff/ice
+	scripts/run_scan_sim.sh $(BUILD)/6_final.v $(BUILD)/scan_chains.txt build/scan/final
+	scripts/run_xcheck.sh
+	scripts/run_bench.sh workload
+	scripts/run_latency.sh
+	$(PYTHON) scripts/check_targets.py --def $(BUILD)/6_final.def
+
 # CHECKS AND PICTURES
 check: $(BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_place.def --floorplan $(BUILD)/2_floorplan.json \
@@ -113,8 +132,8 @@ check: $(BUILD)/3_place.odb
 early: $(BUILD)/3_place.odb
 	signoff run signoff/ice.toml --early $(BUILD)/3_place.def
 
-picture: $(BUILD)/3_place.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=$(BUILD)/3_place.png \
+picture: $(BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$(BUILD)/6_final.png \
 	    openroad -exit -no_init scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
 clean:

@@ -105,6 +105,47 @@ strip in four columns, so that it starts and ends near its ports. The
 ``pclk`` flops form chain 15. A flop whose data come from the other clock
 never ends a chain.
 
+Clock trees
+-----------
+
+``clk`` has one tree of LVT buffers (BUFx4 to BUFx16f, a BUFx24 at the root)
+and no inverters, built on M5 and M6 wire estimates with a skew bound of
+25 ps and a slew aim of 70 ps at the registers. The 178 clock gates are
+balanced against the free branches by the tree builder. ``pclk`` has a tree
+of its own. Every clock net that drives no register or SRAM directly is a
+trunk net and is routed with double spacing (rule ``clock_trunk``); the
+leaf nets are routed with the default rule.
+
+The SRAM clock pins lead the register mean by 70 ps at SS. That meets the
+macros' 50 ps input hold without delay cells on the 4,400 SRAM inputs and
+gives the read paths the same time. The flow does this without hand-built
+taps: the tree builder reads a run-time copy of each SRAM's Liberty with a
+clock-tree path of 70 ps on ``clk`` (``scripts/sram_tree_views.py``), so it
+balances each SRAM pin that much ahead of the registers. Timing and sign-off
+read the kit's own views. We first tried taps picked by query from the
+standing tree. Each pair of macros sits up to 84 um up its channel from the
+spine, and no tree net near it was early enough, so the pins landed 10 to
+50 ps late or spread over 60 ps.
+
+``flow/clock_report.tcl`` reports, after the tree, the routing and the
+final stage, the late arrivals at SS and the early ones at FF for every
+register group (clock, unit, gated or free branch), with the skew inside
+each group, and each SRAM pin's arrival and offset. The figures of the last
+run stand in ``runs/``.
+
+Routing
+-------
+
+Global routing reduces the capacity of M2 by 45%, M3 by 30% and M4 to M7
+by 20%, because the cells' pins and the M2 rails crowd the lower layers.
+After a repair on the global routes the detailed router runs on M2 to M7.
+The technology LEF has no antenna rules, so no antenna repair is made and
+the antenna checks have nothing to judge. The timing ECO on the routed
+database (``flow/eco.tcl``) repairs setup, hold and the slew and load limits
+on extracted wires, reroutes only what it touched, and changes no threshold
+voltage. Fill then places decaps first and fillers after, each gap with the
+threshold voltage of its neighbours, whose implants differ.
+
 Power grid
 ----------
 

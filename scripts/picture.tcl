@@ -7,9 +7,10 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_128x64.lef
 read_def $::env(PICTURE_DEF)
 
-# Wires hide the cells, so the picture shows only cells, macros and pins.
+# Signal and supply wires hide the cells, so the picture shows cells, macros,
+# pins and the clock wires.
 set hidden {}
-foreach option {Nets/Power Nets/Ground Nets/Signal Nets/Clock} {
+foreach option {Nets/Power Nets/Ground Nets/Signal} {
     lappend hidden -display_option [list $option false]
 }
 save_image -resolution 0.25 {*}$hidden $::env(PICTURE_PNG)
