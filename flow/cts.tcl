@@ -7,6 +7,10 @@ source flow/clock_report.tcl
 
 read_db $build/3_place.odb
 read_sdc constraints/func.sdc
+# scan_en and test_mode are held low in func, but their nets need buffer
+# trees within the slew limit all the same, so the layout stages leave them
+# free.
+unset_case_analysis [get_ports {scan_en test_mode}]
 set_routing_layers -signal M2-M7 -clock M4-M7
 # The tree is planned on M5 and M6, whose resistance is a third of the
 # platform's estimate for clock wires.
@@ -60,10 +64,14 @@ puts "cts: $trunk trunk nets with double spacing"
 # follow the mean register arrival.
 set ::clock_tree_built 1
 source constraints/func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 5
+# Hold is mended only at ends that fail, with the constraints' 8 ps of
+# uncertainty as the margin. Padding every near miss to 5 ps took about 7,000
+# buffers, and the ECO stage mends what extraction shows.
+repair_timing -hold -hold_margin 0 -hold_missed_only
 detailed_placement
 check_placement
 

@@ -5,6 +5,10 @@ source flow/clock_report.tcl
 read_db $build/5_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+# scan_en and test_mode are held low in func, but their nets need buffer
+# trees within the slew limit all the same, so the layout stages leave them
+# free.
+unset_case_analysis [get_ports {scan_en test_mode}]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_extraction_rules_file $platform/rcx_patterns.rules
 

@@ -2,6 +2,10 @@ source flow/settings.tcl
 
 read_db $build/2_floorplan.odb
 read_sdc constraints/func.sdc
+# scan_en and test_mode are held low in func, but their nets need buffer
+# trees within the slew limit all the same, so the layout stages leave them
+# free.
+unset_case_analysis [get_ports {scan_en test_mode}]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ROOM FOR THE ECO
@@ -55,11 +59,9 @@ source flow/scan.tcl
 stitch_scan_chains 15
 
 # DESIGN REPAIR
-# scan_en and test_mode stay constant under case analysis, but scan_en still
-# reaches every flop and needs its buffer tree.
 estimate_parasitics -placement
 buffer_ports
-repair_design -case_ports
+repair_design
 detailed_placement
 
 # TIMING REPAIR

@@ -5,6 +5,10 @@ source flow/clock_report.tcl
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+# scan_en and test_mode are held low in func, but their nets need buffer
+# trees within the slew limit all the same, so the layout stages leave them
+# free.
+unset_case_analysis [get_ports {scan_en test_mode}]
 set_routing_layers -signal M2-M7 -clock M4-M7
 # Estimates from here on follow the extraction rules that sign-off uses.
 set_extraction_rules_file $platform/rcx_patterns.rules
@@ -25,7 +29,10 @@ report_tns
 # cells, under the quarter that the specification allows.
 repair_design
 repair_timing -setup -setup_margin 5 -skip_vt_swap
-repair_timing -hold -hold_margin 5
+# Hold is mended only at ends that fail, with the constraints' 8 ps of
+# uncertainty as the margin. Padding every near miss to 5 ps took about 7,000
+# buffers, and the ECO stage mends what extraction shows.
+repair_timing -hold -hold_margin 0 -hold_missed_only
 detailed_placement
 check_placement
 global_route -congestion_report_file $build/5_route.congestion.rpt
