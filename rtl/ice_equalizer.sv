@@ -389,6 +389,7 @@ module ice_equalizer #(
   logic valid_3;
   logic second_3;
   logic last_3;
+  logic [1:0][1:0] second_2_copy;   // one select for each group of 24 multiplier inputs
   logic signed [31:0] zr_low_3 [2][2];
   logic signed [31:0] zr_high_3 [2][2];
   logic [4:0] m_3 [2];
@@ -410,8 +411,8 @@ module ice_equalizer #(
       logic [32:0] interference;
       s = {second_2, 1'(h)};
       for (int k = 0; k < 2; k++) begin
-        zr_low_3[h][k] <= z_1[s][k] * $signed({1'b0, recip_2[h][7:0]});
-        zr_high_3[h][k] <= z_1[s][k] * $signed({1'b0, recip_2[h][15:8]});
+        zr_low_3[h][k] <= z_1[{second_2_copy[h][k], 1'(h)}][k] * $signed({1'b0, recip_2[h][7:0]});
+        zr_high_3[h][k] <= z_1[{second_2_copy[h][k], 1'(h)}][k] * $signed({1'b0, recip_2[h][15:8]});
       end
       interference = 33'({noise_var, 9'd256});
       for (int other = 0; other < STREAMS; other++) begin
@@ -505,6 +506,7 @@ module ice_equalizer #(
       second_1 <= 1'b0;
       valid_2 <= 1'b0;
       second_2 <= 1'b0;
+      second_2_copy <= '0;
       valid_3 <= 1'b0;
       second_3 <= 1'b0;
       beat_valid <= 1'b0;
@@ -515,6 +517,7 @@ module ice_equalizer #(
       second_1 <= valid_1;
       valid_2 <= valid_1 || second_1;
       second_2 <= second_1;
+      second_2_copy <= {4{second_1}};
       valid_3 <= valid_2;
       second_3 <= second_2;
       beat_valid <= beat_load;

@@ -281,7 +281,6 @@ module ice_seq (
   logic [1:0] start_kind;
   logic       start_zero_h;
   logic       pass_load;
-  logic       pass_clk;
 
   assign head_type = x_type[x_head];
   assign head_two_passes = (head_type == FILL_DATA) || (head_type == FILL_PILOT);
@@ -342,14 +341,10 @@ module ice_seq (
     end
   end
 
-  ice_icg u_pass_icg (
-    .clk(clk),
-    .enable(pass_load || !rst_core_n),
-    .test_enable(test_enable),
-    .gated_clk(pass_clk)
-  );
-
-  always_ff @(posedge pass_clk) begin
+  // The pass settings fan out to every unit, so they load through their own
+  // enables. A clock gate would stand far ahead of them in the clock tree and
+  // leave pass_load too little of the cycle.
+  always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       pass_kind <= PASS_FULL;
       pass_ybuf <= 1'b0;
@@ -358,7 +353,7 @@ module ice_seq (
       pass_nss <= 3'd1;
       pass_coef_set <= '0;
       pass_noise_var <= '0;
-    end else begin
+    end else if (pass_load) begin
       pass_kind <= start_kind;
       pass_ybuf <= y_head;
       pass_xbuf <= x_head;
