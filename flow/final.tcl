@@ -79,13 +79,25 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $build/6_final.paths.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $build/6_final.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_final.limits.rpt
 report_tns
 report_wns
 report_worst_slack -min
 clock_report $build/6_final.clock.rpt 6_final
 set stage 6_final
 source flow/metrics.tcl
+
+# LIMITS
+# Case analysis hides the slews of the scan_en and test_mode trees from the
+# limit report, while sign-off reads them, so the report lifts it.
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_final.limits.rpt
+set report [open $build/6_final.limits.rpt]
+set limits [regexp -all -line {\(VIOLATED\)} [read $report]]
+close $report
+set out [open $build/6_final.checks a]
+puts $out "limit_violations $limits"
+close $out
+puts "final: limit_violations $limits"
 
 write_db $build/6_final.odb
 write_def $build/6_final.def

@@ -66,7 +66,7 @@ if args.checks:
                 continue
             counts[parts[0]] = int(parts[1])
         for key in ("router_drc", "wiring_faults", "unrouted_nets", "unpowered_pins", "illegal_placement",
-                    "unconstrained_endpoints"):
+                    "unconstrained_endpoints", "limit_violations"):
             if key not in counts:
                 print(f"FAIL {stage} {key}: missing from {checks}")
                 failed = True
