@@ -206,8 +206,8 @@ target whose input is missing or cannot be read fails.
 =========================  ===============  ==============================================  ======================
 Key                        Input            Figure                                          Limit
 =========================  ===============  ==============================================  ======================
-``utilization``            DEF, floorplan   area of standard cells and taps over the core   66% +- 1 point
-                                            area less the macros
+``utilization``            floorplan DEF    area of standard cells, taps and macros over    66% +- 1 point
+                                            the core area, as the plan sizes the core
 ``aspect_ratio``           DEF, floorplan   core width over core height                     1.5 +- 2%
 ``slvt_share``             DEF              ``*_ASAP7_75t_SL`` cells over placed cells      25%
                                             (macros in, taps and fill out)
@@ -236,9 +236,11 @@ By default it reads ``build/ice/6_final.def`` when that exists and
 or ``--only bench`` runs one half.
 
 * The core size comes from the floorplan figures, which are used only when the
-  DEF's die is that core plus its margins. Fill and decap cells are left out of
-  the utilization, taps are counted. The utilization and the SLVT share need
-  every component placed, so they fail on the floorplan's DEF.
+  DEF's die is that core plus its margins. The starting utilization is read
+  from the floorplan's DEF (``--start-def``, default
+  ``build/ice/2_floorplan.def``), with fill and decap cells left out and taps
+  counted. The SLVT share needs every component placed, so it fails on the
+  floorplan's DEF.
 * The core height moves in steps of 2.16 um (8 rows), about 1% of it, so a
   core sized at 3:2 lands within 1% of it. The aspect check allows two steps.
 * The pin plan is the one in *ICE floorplan*, section "Pins": tones on the west
@@ -274,3 +276,31 @@ simulates the ``workload`` and ``mods`` runs once more, with
 The worst figure of all the logs is printed, but the check fails when a log
 that holds it does not end in ``BENCH PASS``. A path that no run measured
 prints no figure, and its check then fails too.
+
+Layout and scan checks
+----------------------
+
+The final stage writes counts that CI holds at zero, and
+``scripts/check_stage.py`` reads them with the stage's slack and its log:
+router DRC violations, wiring faults, signal nets without wires, supply pins
+off VDD or VSS, illegal cells and macros, endpoints without a constraint,
+slew, load and fanout misses, and constraints in the log that match nothing.
+Negative setup or hold slack fails too. A count or a slack that
+``signoff/pending`` lists as ``STAGE_KEY`` is reported open instead. Run on a
+counts file with three router violations, the script failed on that key.
+
+``scripts/run_scan_sim.sh NETLIST CHAIN_LIST WORKDIR`` shifts a pseudo-random
+pattern of 2,048 bits into all 16 chains at once, with ``test_mode`` and
+``scan_en`` high, each chain on its own clock, and checks that it comes out
+after exactly the chain's length, inverted when the length is odd. It runs on
+the netlist with the platform's cell models and the project's clock gate
+model, in about 6 s. ``--break N`` runs a copy of the netlist in which the
+middle flop of chain N is skipped. On the final netlist of run 007 all 16
+chains pass. On copies broken at chains 5, 14 and 15 the run failed on that
+chain alone, one flop short.
+
+``scripts/run_xcheck.sh`` runs the workload in the project's simulator in four
+states and fails if any control output (``tone_ready``, ``llr_ready``,
+``eq_valid``, ``eq_last``, ``apb_pready``, ``apb_pslverr``) is unknown after
+reset. With the reset of ``eq_last`` taken out of a scratch copy of the RTL,
+it failed with 10,885 unknown samples of ``eq_last``.
