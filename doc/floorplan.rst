@@ -19,27 +19,30 @@ the taps.
 =====================================  ============
 Item                                   Area (um2)
 =====================================  ============
-standard cells of the netlist          16,039
-scan flops over plain flops (23,804)   1,735
+standard cells of the netlist          16,235
+scan flops over plain flops (23,809)   1,736
 taps (estimate from the outline)       526
 SRAMs (32 of 16.72 x 84, 2 of          45,666
 16.72 x 21.6)
-total                                  63,966
+total                                  64,162
 =====================================  ============
 
-At 66% that asks for 96,919 um2. We round the height up to a multiple of
+At 66% that asks for 97,215 um2. We round the height up to a multiple of
 2.16 um, which is both 8 rows and 45 pitches of the M4 tracks on which the SRAM
 pins must land, and the width up to a multiple of 0.216 um, so that the core is
-a whole number of sites and the channel width lies on the 1 nm grid.
+a whole number of sites and the channel width lies on the 1 nm grid. The
+figures are those of the frozen RTL (run 007); ``flow/floorplan.py`` writes
+them to ``build/ice/2_floorplan.json``.
 
 ========================  =========
 Figure                    Value
 ========================  =========
-core width                380.376 um
+core width                381.456 um
 core height               254.88 um
 die margin, every side    2.16 um
+die                       385.776 x 259.2 um (99,993 um2)
 spine height              86.88 um
-utilization               65.98%
+utilization               65.99%
 ========================  =========
 
 The die margin is 2.16 um so that the core's corners also lie on the row and
@@ -52,7 +55,7 @@ Each band is eight facing pairs. The west macro of a pair is mirrored so that
 its pins face east, the east macro faces west, and the backs of neighbouring
 pairs abut. A band therefore fills the core width exactly::
 
-    channel = (core width - 16 x 16.72) / 8 = (380.376 - 267.52) / 8 = 14.107 um
+    channel = (core width - 16 x 16.72) / 8 = (381.456 - 267.52) / 8 = 14.242 um
 
 This is well above the least of 8 um. Rows stop 1.08 um short of every macro,
 so a channel keeps 11.9 um of rows for the read registers, the bank mux and the
@@ -110,7 +113,7 @@ Clock trees
 
 ``clk`` has one tree of LVT buffers (BUFx4 to BUFx16f, a BUFx24 at the root)
 and no inverters, built on M5 and M6 wire estimates with a skew bound of
-25 ps and a slew aim of 70 ps at the registers. The 178 clock gates are
+25 ps and a slew aim of 70 ps at the registers. The 177 clock gates are
 balanced against the free branches by the tree builder. ``pclk`` has a tree
 of its own. Every clock net that drives no register or SRAM directly is a
 trunk net and is routed with double spacing (rule ``clock_trunk``); the
