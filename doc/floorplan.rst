@@ -58,7 +58,7 @@ pairs abut. A band therefore fills the core width exactly::
     channel = (core width - 16 x 16.72) / 8 = (381.456 - 267.52) / 8 = 14.242 um
 
 This is well above the least of 8 um. Rows stop 1.08 um short of every macro,
-so a channel keeps 11.9 um of rows for the read registers, the bank mux and the
+so a channel keeps 12.1 um of rows for the read registers, the bank mux and the
 hold buffers of the SRAM inputs. The X and Y pairs take the west half of the
 bands, because each is read once a tone, and the H pairs, read every cycle, lie
 over the lanes in the east half. The two coefficient macros stand one above the
