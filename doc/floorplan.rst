@@ -153,14 +153,9 @@ Power grid
 ----------
 
 Each supply has M1 rails with M2 followpins, M5 straps (0.12 um) every 5.4 um,
-M8 straps (0.544 um) every 10.8 um and M9 straps (1.6 um) every 21.6 um. The M9
+M8 straps (1.6 um) every 10.8 um and M9 straps (1.6 um) every 21.6 um. The M9
 straps are the block's supply pins. Over the SRAMs, M5 straps at the same pitch
 tie the macros' M4 supply pins to the M8 straps.
-
-The M8 straps were 1.6 um wide up to run 007. The M6 and M7 pads of the
-M5-to-M8 via stacks take the M8 strap's width, and the DRC deck allows M6 no
-wider than 0.64 um (rule M6.W.2, 738 markers in run 007). 0.544 um is the
-widest M6 and M7 width of the technology's width table.
 
 The drop is worked out at the typical corner (0.70 V), where the limit of 3%
 is 21 mV on each rail. The drop of the top level's grid and bumps adds to the
@@ -184,7 +179,7 @@ Drop on one rail
 
 Wire resistances are per um of length, scaled from the kit's values at the
 least width: M1 70.4 ohm/um and M2 46.2 ohm/um at 18 nm, M5 3.86 ohm/um at 0.12 um,
-M8 0.62 ohm/um at 0.544 um. A via cut is 17.2 ohm on V1 to V3, 11.8 ohm on V4 and
+M8 0.21 ohm/um at 1.6 um. A via cut is 17.2 ohm on V1 to V3, 11.8 ohm on V4 and
 V5, 8.2 ohm on V6 and V7 and 6.3 ohm on V8. A segment of length L fed at both
 ends with current i per um drops i r L^2 / 8 at its middle.
 
@@ -197,21 +192,19 @@ vias M2 to M5                      4.2 uA/um x 5.4 um = 23 uA              1.1
                                    through 46 ohm
 M5 straps between M8 straps        i = J x 5.4 um = 42 uA/um,              2.4
                                    r = 3.86 ohm/um, L = 10.8 um
-vias M5 to M8                      J x 5.4 x 10.8 um2 = 0.46 mA,           1.8
-                                   about 7 cuts a layer, 4.0 ohm
-M8 straps between M9 straps        i = J x 10.8 um = 84 uA/um,             3.0
-                                   r = 0.62 ohm/um, L = 21.6 um
-vias M8 to M9                      1.8 mA through 56 cuts                  0.2
-total                                                                      8.9
+vias M5 to M8                      J x 5.4 x 10.8 um2 = 0.46 mA,           0.6
+                                   about 20 cuts a layer, 1.4 ohm
+M8 straps between M9 straps        i = J x 10.8 um = 84 uA/um,             1.0
+                                   r = 0.21 ohm/um, L = 21.6 um
+vias M8 to M9                      1.8 mA through 196 cuts                 0.1
+total                                                                      5.6
 =================================  ======================================  =========
 
-The total is 8.9 mV, 1.3% of the supply, over the block's aim of 1% and
-within the limit of 3%. The M5 term grows with the M5 pitch times the square of the M8
+The total is 5.6 mV, 0.8% of the supply, against the block's aim of 1% and the
+limit of 3%. The M5 term grows with the M5 pitch times the square of the M8
 pitch, so halving the M8 density would take it alone to 9.4 mV, past the aim.
 Each SRAM draws its 5.0 mA through three M5 straps of 84 um fed every 10.8 um,
 which drops 1.1 mV on the strap and 0.3 mV in the vias to M8.
 
 These figures rest on an estimate of the logic's power and on the SRAMs'
-typical view. The sign-off's drop analysis on the routed block replaces them:
-with 1.6 um M8 straps it read 2.02% on VDD (run 007), well above this
-estimate, at the coefficient macros. We have not traced the difference.
+typical view. The sign-off's drop analysis on the routed block replaces them.

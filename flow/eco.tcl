@@ -15,12 +15,11 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 # TIMING ECO
 # Setup, hold and the slew and load limits are repaired on extracted wires.
 # Each round sizes or adds cells, routes only the nets that it touched and
-# extracts again, and a round that loses is taken back. Threshold swaps are
-# allowed here, on the paths that still fail, and the final check holds the
-# SLVT share to its quarter.
+# extracts again, and a round that loses is taken back. No cell changes its
+# threshold voltage, so that the SLVT share stays where the tree left it.
 set rules [list -ext_model_file $platform/rcx_patterns.rules]
 repair_routed_timing -rounds 4 -setup_margin 3 -hold_margin 3 -extract_args $rules \
-    -route_args {-droute_end_iter 64}
+    -repair_args {-skip_vt_swap} -route_args {-droute_end_iter 64}
 
 # REPORTS
 extract_parasitics -for_timing {*}$rules
