@@ -7,3 +7,4 @@ run,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,synth_cells,pla
 005-equivalence,2,place,0.0106,0.000,0.0068,,,19432.1,109887,123907,15.71
 006-first-full-pass,2,final,-0.0055,-0.015,0.0059,0,0,21584.5,109887,146215,21.50
 007-rtl-freeze,2,final,0.0116,0.000,0.0050,0,0,22752.1,110240,139431,22.39
+008-grid-fix,2,final,0.0030,0.000,0.0067,0,0,20803.5,110240,135993,14.36
