@@ -61,3 +61,7 @@ top_supply_layer = "M9"
 figure = "lane_iteration_cycles"  # two iterations a 13.6 us symbol at 4 lanes
 value = "bench_iteration_cycles * bench_lanes"
 max = 36720
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 385.776 x 259.2 um, 66% starting utilization
+max = 100000
