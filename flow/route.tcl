@@ -9,6 +9,8 @@ read_sdc constraints/func.sdc
 # trees within the slew limit all the same, so the layout stages leave them
 # free.
 unset_case_analysis [get_ports {scan_en test_mode}]
+source flow/port_budgets.tcl
+set_eco_port_budgets
 set_routing_layers -signal M2-M7 -clock M4-M7
 # Estimates from here on follow the extraction rules that sign-off uses.
 set_extraction_rules_file $platform/rcx_patterns.rules
@@ -40,6 +42,34 @@ estimate_parasitics -global_routing
 report_wns
 report_tns
 report_worst_slack -min
+
+# FULL ADDER CUTS
+# The full adder's pins hold V1 cuts 9 nm off the router's grid. A router via
+# on the next M2 track then stands 18 nm from such a cut, partly overlapping,
+# which the deck's corner rule V1.S.2 forbids and the technology LEF does not
+# state. An obstruction 5 nm larger than each of these cuts keeps the router's
+# vias a track further away. It lives in the database from here on, so the
+# ECO stage's reroute keeps to it as well.
+set tech [ord::get_db_tech]
+set v1 [$tech findLayer V1]
+set grow [expr {round(0.005 * [$tech getDbUnitsPerMicron])}]
+set guarded 0
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {![string match FAx1_ASAP7_75t_* [$master getName]]} continue
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[$box getTechLayer] ne $v1} continue
+                    odb::dbBox_create $master $v1 [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                        [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
+                    incr guarded
+                }
+            }
+        }
+    }
+}
+puts "route: $guarded full adder V1 cuts guarded"
 
 # DETAILED ROUTE
 # The technology has no antenna rules, so the router's antenna step checks nothing here.
