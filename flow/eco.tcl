@@ -9,6 +9,8 @@ read_sdc constraints/func.sdc
 # trees within the slew limit all the same, so the layout stages leave them
 # free.
 unset_case_analysis [get_ports {scan_en test_mode}]
+source flow/port_budgets.tcl
+set_eco_port_budgets
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_extraction_rules_file $platform/rcx_patterns.rules
 

@@ -86,6 +86,17 @@ clock_report $build/6_final.clock.rpt 6_final
 set stage 6_final
 source flow/metrics.tcl
 
+# ECO BUDGETS
+# The margins above are at the base budgets, these at the ECO revision's.
+set_eco_port_budgets
+set out [open $build/6_final.metrics a]
+dict for {group slack} [port_margins] {
+    puts $out "eco_port_${group}_ns $slack"
+    puts "metric eco_port_${group}_ns $slack"
+}
+close $out
+source constraints/func.sdc
+
 # LIMITS
 # Case analysis hides the slews of the scan_en and test_mode trees from the
 # limit report, while sign-off reads them, so the report lifts it.

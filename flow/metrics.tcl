@@ -1,4 +1,5 @@
 # Figures of the stage for runs/runs.csv, in ns and um.
+source flow/port_budgets.tcl
 set block [ord::get_db_block]
 set placed 0
 set taps 0
@@ -31,6 +32,9 @@ set figures [dict create \
     cell_area_um2 [format %.1f [expr {$cell_area / $dbu / $dbu}]] \
     core_area_um2 [format %.1f $core_area] \
     slvt_pct [format %.2f [expr {100.0 * $slvt / max($placed, 1)}]]]
+dict for {group slack} [port_margins] {
+    dict set figures port_${group}_ns $slack
+}
 set out [open $build/$stage.metrics w]
 dict for {key value} $figures { puts $out "$key $value" }
 close $out

@@ -49,6 +49,25 @@ for figure, key in (("wns_ns", "setup"), ("hold_ns", "hold")):
         print(f"FAIL {stage} {figure} {value:+.4f}, not listed as {row} in {pending}")
         failed = True
 
+# ECO PORT MARGINS
+# The final stage also times the LLR and equalized interfaces at the ECO
+# revision's budgets. Negative slack there means the base does not keep the
+# margin that the ECO takes away.
+if stage == "6_final":
+    for group in ("llr_in", "llr_ready", "eq_out", "eq_ready"):
+        figure = f"eco_port_{group}_ns"
+        row = f"{stage}_eco_port_{group}"
+        if figure not in figures:
+            print(f"FAIL {stage} {figure}: missing")
+            failed = True
+        elif float(figures[figure]) >= 0:
+            print(f"PASS {stage} {figure} {float(figures[figure]):+.4f}")
+        elif row in listed:
+            print(f"OPEN {stage} {figure} {float(figures[figure]):+.4f} (listed as {row})")
+        else:
+            print(f"FAIL {stage} {figure} {float(figures[figure]):+.4f}, not listed as {row} in {pending}")
+            failed = True
+
 # COUNTS
 # Each must be zero unless signoff/pending lists it as STAGE_KEY.
 counts = {}

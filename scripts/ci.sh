@@ -10,6 +10,7 @@ step() {
 step "reference model and check scripts"
 python3 tests/test_model.py
 python3 tests/unit/test_check_targets.py
+python3 tests/unit/test_check_stage.py
 
 step "sign-off: lock, design, bench, mutants, coverage"
 signoff run signoff/ice.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function
