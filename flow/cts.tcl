@@ -65,9 +65,11 @@ puts "cts: $trunk trunk nets with double spacing"
 set ::clock_tree_built 1
 source constraints/func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
+source flow/port_budgets.tcl
+set_eco_port_budgets
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 5 -sequence {size swap vt_swap unbuffer}
 # Hold is mended only at ends that fail, with the constraints' 8 ps of
 # uncertainty as the margin. Padding every near miss to 5 ps took about 7,000
 # buffers, and the ECO stage mends what extraction shows.

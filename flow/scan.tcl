@@ -86,6 +86,33 @@ proc snake_order {flops strips} {
     return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
+# Flops of one clock net follow each other in the order given, and the groups
+# follow the order of their middle flops. Two flops under different clock
+# gates differ in clock arrival by more than a direct scan path's delay, so a
+# link between them needs hold buffers.
+proc gate_order {flops} {
+    set groups {}
+    foreach flop $flops {
+        dict lappend groups [[$flop findITerm CLK] getNet] $flop
+    }
+    set position {}
+    set index 0
+    foreach flop $flops {
+        dict set position $flop $index
+        incr index
+    }
+    set keyed {}
+    dict for {net members} $groups {
+        set middle [lindex $members [expr {[llength $members] / 2}]]
+        lappend keyed [list [dict get $position $middle] $members]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 $keyed] {
+        lappend ordered {*}[lindex $entry 1]
+    }
+    return $ordered
+}
+
 proc stitch_scan_chains {clk_chains} {
     set block [ord::get_db_block]
     set domains {}
@@ -118,9 +145,9 @@ proc stitch_scan_chains {clk_chains} {
     for {set chain 0} {$chain < $clk_chains} {incr chain} {
         set first [expr {$chain * $total / $clk_chains}]
         set last [expr {($chain + 1) * $total / $clk_chains - 1}]
-        lappend chains [snake_order [lmap entry [lrange $by_x $first $last] { lindex $entry 1 }] 4]
+        lappend chains [gate_order [snake_order [lmap entry [lrange $by_x $first $last] { lindex $entry 1 }] 4]]
     }
-    lappend chains [snake_order [dict get $domains pclk] 2]
+    lappend chains [gate_order [snake_order [dict get $domains pclk] 2]]
 
     set report [open $::build/scan_chains.txt w]
     set index 0

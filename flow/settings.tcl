@@ -1,7 +1,8 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(ICE_BUILD)
 
-set_thread_count 8
+# Results repeat exactly only at one thread count: 8, unless a trial sets ICE_THREADS.
+set_thread_count [expr {[info exists ::env(ICE_THREADS)] ? $::env(ICE_THREADS) : 8}]
 
 # LIBRARIES
 # The standard cells come first, so that ps and fF are the session's units.
