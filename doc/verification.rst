@@ -82,8 +82,9 @@ Run                     What it shows
                         LLR beats with count fields of 17 to 31
 ======================  ======================================================================
 
-The nine runs take about 25 s together in Verilator (24.2 s summed from the
-run logs of ``signoff run signoff/ice.toml --only bench``).
+The nine runs take about 25 s together in Verilator (25.0 s summed from the
+run logs of the bench check in the mutation run of this revision, given under
+"Mutants").
 
 RTL assertions
 --------------
@@ -94,38 +95,111 @@ RTL assertions
   cycles of its first operand read, with no back-pressure.
 * ``ice_smoother``: the H write queue never overflows.
 
-Surviving mutants
+Clock gate checks
 -----------------
 
-The sign-off command's mutation run catches 29 of 30 mutants over all modules
-and 14 of 20 in control logic, which meets both bars. The ``limits`` run and
-the request sweep in ``apb_reset`` left these counts as they were. Seven
-mutants survive.
-We read the RTL around each and found no port-visible change, so no test at
-the ports can catch them. They stay listed here.
+Every register group behind a clock gate loads only through it. A gate that
+opens too often costs power and one that stays shut loses a load, and neither
+shows at the ports when the load is redundant. ``tb/clock_gate_check.sv``
+therefore checks the gates in functional mode (``test_mode`` and ``scan_en``
+low). It binds a small checker into every library gate cell
+(``ICGx2_ASAP7_75t_R``) and a monitor into ``ice``.
+
+================  ===================================================================
+Check             Fails when
+================  ===================================================================
+extra edge        the gated clock rises while the cell's enable is low
+missing edge      the enable is high at a clock edge and the gated clock stays low
+pass start        ``u_norm_acc_gate`` or ``u_z_acc_gate`` of the equalizer gives no
+                  edge in the cycle after ``u_setting_gate`` opens for a new pass
+census            fewer cells carry the checker than there are ``ice_icg`` wrappers,
+                  or the three equalizer gates are not found by name
+================  ===================================================================
+
+* The checker sits on the cell and not on ``ice_icg``, because the mutation
+  run simulates a flattened netlist in which only the cells and their instance
+  names are left (176 of them, since the reader drops
+  ``u_smoother.g_partial.g_stream[3].u_gate`` with its register). Backslashes
+  and spaces are removed from the path before the names are matched, so
+  ``u_equalizer.u_z_acc_gate.u_cell`` is found in both forms.
+* The enable is read at the clock edge, before the edge's own register
+  updates, which gives the value the cell's latch closed on.
+* The equalizer clears its sums (``n_acc``, ``v_acc``, ``z_acc``) on
+  ``start_1``, one cycle after the setting gate takes the pass settings. The
+  setting gate also stays open through a core reset, so an edge counts as a
+  pass start only when the gate did not pass the edge before and ``rst_n`` has
+  been high for 8 ``clk`` edges. The core reset follows ``rst_n`` by two edges
+  and is released five edges after it.
+* Nothing is judged in time step zero.
+* A gate-level netlist is flattened into plain logic before it is simulated,
+  so the checks would find no gate cell there. They then print ``CLOCK GATE no
+  gate cells in this build, checks idle`` and judge nothing.
+* The checker is kept to a few statements. A larger one stopped Verilator from
+  inlining the cells and doubled the run time. As it stands, ``core_reset``
+  takes 5.0 s of CPU time in Verilator against 4.3 s without the checks.
+
+The sign-off bench must not reach inside the design, so the checks form a
+second bench of the sign-off command (``[[extra_bench]]`` in
+``signoff/ice.toml``), which compiles ``tb/clock_gate_check.sv`` after
+``tb/ice_tb.sv`` and has the same nine runs. The sign-off command counts it
+for mutants and coverage. The bench and gate-level checks keep
+``tb/ice_tb.sv`` alone, and the gate-level run of this revision::
+
+    signoff run signoff/ice.toml --only gatesim -j 2 --out build/signoff/verif-gatesim
+
+passes all 18 items. In Verilator or the simulator the checks run when
+``tb/clock_gate_check.sv`` follows ``tb/ice_tb.sv`` in the file list, and all
+nine runs pass in both.
+
+Each check was seen to fail:
+
+================  ===================================================================
+Check             Bad input and first message
+================  ===================================================================
+extra edge        mutant 19 (test pin of lane 1's square gate inverted), at 1 ns of
+                  ``limits``: ``clock edge while the enable is low``
+missing edge      a scratch copy of the cell model whose latch takes the enable AND
+                  the test pin, in the simulator at 3 ns of ``limits``: ``enable
+                  high without a clock edge``
+pass start        mutant 102 (accumulator gate enable inverted at pass start), at
+                  12.9 us of ``limits``: ``u_equalizer.u_z_acc_gate: no clock edge
+                  at the start of a pass``
+census            in the simulator, the cell binding left out: ``checks bound to 0
+                  cells of 177 clock gates``, and the setting gate's name misspelt:
+                  ``found 0 setting, 1 norm and 1 z accumulator gates``
+================  ===================================================================
+
+Mutants
+-------
+
+The mutation run of this revision::
+
+    signoff run signoff/ice.toml --only bench,mutants -j 2 --out build/signoff/verif-mutants
+
+catches 30 of 30 mutants over all modules and 16 of 20 in control logic, where
+the bars are 85% and 70%. Four more control mutants were proved equivalent and
+replaced. The clock gate checks catch mutants 19 and 102, both in the
+``limits`` run of the second bench. A release counts only the design's own
+bench, which catches 29 of 30 and 15 of 20 and meets both bars as well.
+
+Four mutants survive. We read the RTL around each and found no port-visible
+change, so no test at the ports can catch them. They stay listed here.
 
 ===  ==========================================  ====================================================
 No.  Mutant                                      Why the ports cannot see it
 ===  ==========================================  ====================================================
-19   clock gate test pin of a lane's square      the gate only opens in cycles whose loads nothing
-     registers inverted                          reads (power only)
 90   reset of the residual's stream delay lost   reloaded every cycle after reset and read only with
                                                  a valid record
-93   mapper's pilot and data switch stuck at 0   a switch needs an idle mapper, and idle already
-     on the tone bank select                     forces the record count to 0
 98   ``!fill_open`` in the sequencer's fill      the fill's full and active states are set and
      start stuck at 1                            cleared together, so the term is redundant
-102  accumulator clock gate enable inverted      the accumulator is already 0 at every pass start
-     at pass start                               (power only)
 106  auxiliary access busy flag lasts one        repeated reads return the same word before the
      cycle                                       sequencer can issue a new request
 112  fetch copies ``zero_h`` one cycle early     the value is read only after the previous pass has
                                                  drained
 ===  ==========================================  ====================================================
 
-Three mutants in the ``apb`` run (18, 97 and 111) are caught by the time-out
-rather than by a failure message, because the run does not stop at its error
-limit.
+Three mutants (28, 111 and 113) are counted as hung, because the ``limits``
+run reached the time-out before it ended.
 
 Coverage
 --------
@@ -142,7 +216,12 @@ Runs                                 Lines                    Branches
 ===================================  =======================  ======================
 eight runs, no exclusions            98.4% (1,831 of 1,860)   96.2% (664 of 690)
 nine runs, with the exclusions       100% (1,830 of 1,830)    99.8% (653 of 654)
+both benches, this revision          100% (1,832 of 1,832)    99.8% (654 of 655)
 ===================================  =======================  ======================
+
+The last row is the coverage run of this revision, with ``--out
+build/signoff/verif-coverage``. The clock gate bench adds nothing to it, and
+the design's own bench alone gives the same percentages.
 
 The ``limits`` run and the request sweep in ``apb_reset`` reach the smoother's
 saturation of the correction and of the new H at both signs, the upper SINR

@@ -25,7 +25,7 @@ fi
 period_ns=0.7407
 out=build/tb
 mkdir -p "$out"
-{ scripts/rtl_files.sh; echo tb/ice_tb.sv; } > "$out/files.f"
+{ scripts/rtl_files.sh; echo tb/ice_tb.sv; echo tb/clock_gate_check.sv; } > "$out/files.f"
 
 # BUILD
 if [ $use_sim -eq 0 ]; then
