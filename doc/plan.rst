@@ -351,6 +351,39 @@ ice_seq            buffers, fills, pass control, configuration copy
 ice_apb            APB registers, coefficient window, crossings
 =================  ===========================================================
 
+Size
+----
+
+The block was planned at about 82,000 placed instances (macros in, taps and
+fill out) from an estimate by unit at 4 lanes. The measured cells below
+replace that estimate. They come from run 007 at ``LANES`` = 2, the least
+size that the plan accepts. The design is neither padded nor cut to meet the
+estimate.
+
+Synthesis gives a flat netlist, so the cells between registers are counted
+with the unit whose registers or macros take most of their outputs. Clock
+tree buffers are counted apart. The placed column counts the cells that the
+layout stages add, hold buffers among them, with the unit that they serve.
+The run record *009 Cells added after synthesis* accounts for them by cause.
+
+==================================  ==========  ==========
+Unit                                Synthesis   Placed
+==================================  ==========  ==========
+ice_tone_in                         521         1,353
+ice_mapper                          14,253      17,027
+ice_memories (cells)                12,718      16,044
+ice_front (fetch, lanes, residual)  23,066      29,135
+ice_smoother                        39,539      46,627
+ice_equalizer                       14,818      18,701
+ice_out                             3,564       6,083
+ice_seq                             796         1,014
+ice_apb                             927         1,208
+ice (reset synchronizers, ties)     38          50
+clock trees                         0           2,155
+SRAM macros                         34          34
+total                               110,274     139,431
+==================================  ==========  ==========
+
 Resets
 ------
 
