@@ -138,3 +138,5 @@ picture: $(BUILD)/6_final.odb
 
 clean:
 	rm -rf $(BUILD)
+
+include eco/eco.mk

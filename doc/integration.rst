@@ -1,0 +1,156 @@
+ICE integration notes
+=====================
+
+ICE is delivered as one hard block, the cell ``ice``, in a die of
+385.776 x 259.2 um. It ships in two revisions with the same cell name, the
+same ports and the same outline:
+
+* ``ice``, the base, with the equalized bus on the east edge;
+* ``ice_eco``, the I/O and pin ECO of the routed base, with the equalized bus
+  on the east end of the north edge and longer LLR and equalized budgets.
+
+We take ``ice_eco`` if the top level moves the decoder cluster as planned,
+and ``ice`` if the cluster stays where it is. The two are not mixed: the pin
+order, the views and the budgets of one revision go together. The views of
+each revision (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF at SS
+and FF, SDC of each mode) are built by ``make views`` into
+``build/ice/views`` and by ``make eco-views`` into ``build/ice_eco/views``.
+The pin order of each revision is ``doc/pins/ice.csv`` and
+``doc/pins/ice_eco.csv``, written by ``make pins``. Along each edge the pins
+are counted from west to east (north and south) or from south to north (east
+and west).
+
+The figures below name their run. Run 007 is the base as it stands. The ECO
+figures come from the ECO's development run on a copy of run 007's routed
+database (``runs/010-eco-first.rst``). Both are rebuilt from the sources by
+``make signoff`` and will be restated then.
+
+Ports and budgets
+-----------------
+
+A budget is an input delay on the interface's inputs and an output delay on
+its outputs, counted from the mean clock arrival at the block's registers
+(see Clocks). The block assumes a BUFx2_ASAP7_75t_R driving each input and
+3 fF on each output. Only the LLR and equalized interfaces differ between the
+revisions.
+
+=======================  =====  ====================  =====================  ======  ======
+Interface                Clock  Edge in ``ice``       Edge in ``ice_eco``    Base    ECO
+=======================  =====  ====================  =====================  ======  ======
+tones (``tone_*``)       clk    west, M4 and M6       same                   260 ps  260 ps
+LLRs (``llr_*``)         clk    north, west half,     same                   296 ps  400 ps
+                                M5 and M7
+equalized (``eq_*``)     clk    east, north half of   north, x 347.0 to      296 ps  370 ps
+                                the spine, M4 and M6  382.6 um, M5 and M7
+APB (``apb_*``)          pclk   south, M5 and M7      same                   2.0 ns  2.0 ns
+scan chains 0 to 14      clk    south, M5 and M7      same                   296 ps  296 ps
+scan chain 15            pclk   south, M5 and M7      same                   296 ps  296 ps
+=======================  =====  ====================  =====================  ======  ======
+
+Every input goes into a register and every output comes from a register,
+with one exception: ``eq_ready`` reaches the output registers' load enables
+and clock gates through logic in the same cycle. Its pin stands beside those
+registers in both revisions (the east end of the group in ``ice_eco``).
+
+In the shift mode every port has 2.0 ns on a 10 ns clock. ``rst_n`` and
+``presetn`` are asynchronous. Each reaches only its own synchronizer, within
+740 ps of the port, and has no hold check.
+
+The slack left at the ports with each revision's own budgets, as the
+sign-off timing reads it (setup at SS, hold at FF), is below. The base
+figures are those of run 007, the ECO figures those of its development run.
+
+=====================  ==========  ==========  ==========  ==========
+Interface              Base setup  Base hold   ECO setup   ECO hold
+=====================  ==========  ==========  ==========  ==========
+LLR inputs             +119.3 ps   +12.6 ps    +15.2 ps    +13.0 ps
+``llr_ready``          +136.5 ps   +123.3 ps   +56.8 ps    +113.7 ps
+equalized outputs      +179.0 ps   +61.9 ps    +52.7 ps    +88.8 ps
+``eq_ready``           +53.9 ps    +28.7 ps    +13.1 ps    +18.8 ps
+=====================  ==========  ==========  ==========  ==========
+
+Clocks
+------
+
+``clk`` (1.35 GHz) and ``pclk`` (200 MHz) are asynchronous to each other.
+Both pins stand on the south edge, ``clk`` at the mouth of the channel of
+pair 4 and ``pclk`` at that of pair 6. The views are written with an ideal
+clock port, so the latencies below are those the top level sees from the pin.
+
+============================  ==============  ==============
+Figure (run 007)              SS, late        FF, early
+============================  ==============  ==============
+``clk`` registers, mean       369.4 ps        204.5 ps
+``clk`` registers, range      354.2 to 395.4  192.1 to 219.8
+``pclk`` registers, mean      204.7 ps        111.8 ps
+SRAM clock pins ahead of the  50.7 to 87.0    23.8 to 46.8
+``clk`` register mean
+============================  ==============  ==============
+
+With a BUFx2_ASAP7_75t_R driving ``clk``, as the block's constraints assume,
+the ``clk`` means are 391.9 ps at SS and 212.2 ps at FF. The top level
+balances its own registers that face the block against these means, because
+the port budgets count from them. The ECO leaves the trees as they are: in
+the development run no clock cell was added, moved or resized, and every
+register and SRAM clock pin stayed within 0.62 ps of the base at both corners.
+
+The SRAM offset is built into the block's tree. The top level must not
+reach into it.
+
+Resets
+------
+
+============  ====================  ====================================
+Reset         Least length          Release
+============  ====================  ====================================
+``rst_n``     32 ``clk`` cycles     after three ``clk`` edges
+``presetn``   4 ``pclk`` cycles     after two ``pclk`` edges
+============  ====================  ====================================
+
+Both assert asynchronously. Each resets its own domain only. What each port
+does during and after a reset is in *ICE interface*, section "Resets".
+
+Scan
+----
+
+The block has 16 scan chains of SDFH flops. Each chain's ``scan_in`` and
+``scan_out`` pins stand on the south edge at the middle of its strip, and
+those of chain 15 beside ``pclk``.
+
+=========  =====  ===============  =====================================
+Chains     Clock  Flops (run 007)  Output
+=========  =====  ===============  =====================================
+0 to 14    clk    1,564 or 1,565   inverted when the length is odd
+15         pclk   344              as shifted in
+=========  =====  ===============  =====================================
+
+Chains 2, 5, 8, 11 and 14 hold 1,565 flops. The shift runs at 100 MHz on
+both clocks with ``scan_en`` and ``test_mode`` high, and no chain mixes the
+two clocks, so no lockup latch is needed at the top level. In functional mode
+both test inputs must be held low.
+
+Power
+-----
+
+The supplies are VDD and VSS. The block's supply pins are its M9 straps,
+1.6 um wide, running north to south over the whole core (y 2.151 to
+257.049 um) every 21.6 um:
+
+=====  ======  ==================================
+Net    Straps  Centres (x, um)
+=====  ======  ==================================
+VDD    17      16.96 + 21.6 k, k = 0 to 16
+VSS    18      6.16 + 21.6 k, k = 0 to 17
+=====  ======  ==================================
+
+The top level's grid must join every strap. M8 and M9 carry only the
+supplies and signals use M2 to M7, but the abstract LEF obstructs every metal
+layer over the whole block, so no top-level wire crosses it.
+
+Static drop is limited to 3% per rail (21 mV at 0.70 V) for the top level and
+the block together. The sign-off analysis of run 007, with every M9 strap
+held at the supply, gives the block's own drop as 2.02% on VDD and 1.53% on
+VSS at 283.9 mW (the workload at TT, 247.0 mW of it in the SRAMs). The top
+level's grid and bumps therefore have 0.98% (6.9 mV) on VDD and 1.47%
+(10.3 mV) on VSS down to the straps. The ECO leaves the grid and the
+consumption as they are, and its drop was not analysed again.
