@@ -279,12 +279,35 @@ foreach net [$block getNets] {
     if {[$net getWire] eq "NULL"} { incr unrouted }
 }
 set illegal [expr {[catch {check_placement -verbose} message] ? 1 : 0}]
+set unpowered 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ni {VDD VSS}} { incr unpowered }
+    }
+}
+# An input port that drives nothing (apb_paddr[1:0]) is listed too, but ends
+# no path. The test inputs are held low again for this check, as in the
+# constraints, or every scan enable pin would count.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+check_setup -verbose -unconstrained_endpoints > $build/6_final.unconstrained.rpt
+unset_case_analysis [get_ports {scan_en test_mode}]
+set unconstrained 0
+set report [open $build/6_final.unconstrained.rpt]
+foreach line [split [read $report] \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} continue
+    incr unconstrained
+}
+close $report
 
 # CHANGES AGAINST THE BASE
 set changes [layout_changes $base]
 set out [open $build/6_final.checks w]
 foreach {key value} [list router_drc $violations wiring_faults $faults unrouted_nets $unrouted \
-        illegal_placement $illegal cells_added [llength [dict get $changes added]] \
+        illegal_placement $illegal unpowered_pins $unpowered unconstrained_endpoints $unconstrained cells_added [llength [dict get $changes added]] \
         cells_resized [llength [dict get $changes resized]] cells_moved [llength [dict get $changes moved]] \
         cells_removed [llength [dict get $changes removed]] nets_rerouted [dict size [dict get $changes nets]]] {
     puts $out "$key $value"

@@ -9,6 +9,10 @@ parser.add_argument("metrics", help="the stage's .metrics file")
 parser.add_argument("--pending", default="signoff/pending")
 parser.add_argument("--checks", help="the stage's .checks file of counts that must be zero")
 parser.add_argument("--log", help="the stage's log, read for constraints that match nothing")
+parser.add_argument("--stage", help="name for the stage in place of the one in the figures, such as eco_final")
+parser.add_argument("--figures", default="", help="keys of the checks file that are recorded but not judged, with commas")
+parser.add_argument("--margins", help="prefix of the port margin figures that must not be negative; "
+                    "default eco_port at the final stage")
 args = parser.parse_args()
 
 path = Path(args.metrics)
@@ -29,9 +33,10 @@ if pending.is_file():
         if line.strip() and not line.startswith("#"):
             listed.add(line.split()[0])
 
-stage = figures.get("stage")
+stage = args.stage or figures.get("stage")
 if stage is None:
     sys.exit(f"FAIL {path}: no stage name")
+margins = args.margins if args.margins is not None else ("eco_port" if stage == "6_final" else "")
 
 failed = False
 for figure, key in (("wns_ns", "setup"), ("hold_ns", "hold")):
@@ -49,14 +54,15 @@ for figure, key in (("wns_ns", "setup"), ("hold_ns", "hold")):
         print(f"FAIL {stage} {figure} {value:+.4f}, not listed as {row} in {pending}")
         failed = True
 
-# ECO PORT MARGINS
+# PORT MARGINS
 # The final stage also times the LLR and equalized interfaces at the ECO
-# revision's budgets. Negative slack there means the base does not keep the
-# margin that the ECO takes away.
-if stage == "6_final":
+# revision's budgets (eco_port_*), and the ECO stage at its own (port_*).
+# Negative slack there means the layout does not keep the margin that the ECO
+# needs.
+if margins:
     for group in ("llr_in", "llr_ready", "eq_out", "eq_ready"):
-        figure = f"eco_port_{group}_ns"
-        row = f"{stage}_eco_port_{group}"
+        figure = f"{margins}_{group}_ns"
+        row = f"{stage}_{margins}_{group}"
         if figure not in figures:
             print(f"FAIL {stage} {figure}: missing")
             failed = True
@@ -82,6 +88,9 @@ if args.checks:
             if len(parts) != 2 or not parts[1].lstrip("-").isdigit():
                 print(f"FAIL {checks}: unreadable line {line!r}")
                 failed = True
+                continue
+            if parts[0] in args.figures.split(","):
+                print(f"      {stage} {parts[0]} {parts[1]} (recorded)")
                 continue
             counts[parts[0]] = int(parts[1])
         for key in ("router_drc", "wiring_faults", "unrouted_nets", "unpowered_pins", "illegal_placement",

@@ -25,13 +25,16 @@ class CheckStageTest(unittest.TestCase):
     def tearDown(self):
         self.temp.cleanup()
 
-    def run_check(self, metrics, pending=""):
+    def run_check(self, metrics, pending="", checks=None, extra=()):
         path = self.dir / "6_final.metrics"
         path.write_text(metrics)
         listed = self.dir / "pending"
         listed.write_text(pending)
-        return subprocess.run([sys.executable, str(SCRIPT), str(path), "--pending", str(listed)],
-                              capture_output=True, text=True)
+        command = [sys.executable, str(SCRIPT), str(path), "--pending", str(listed), *extra]
+        if checks is not None:
+            (self.dir / "6_final.checks").write_text(checks)
+            command += ["--checks", str(self.dir / "6_final.checks")]
+        return subprocess.run(command, capture_output=True, text=True)
 
     def test_final_with_margins_passes(self):
         result = self.run_check(FINAL)
@@ -57,6 +60,51 @@ class CheckStageTest(unittest.TestCase):
     def test_unreadable_line_fails(self):
         result = self.run_check(FINAL + "garbage\n")
         self.assertNotEqual(result.returncode, 0)
+
+
+    # ECO STAGE
+    def eco(self, metrics, checks):
+        return self.run_check(metrics, checks=checks, extra=(
+            "--stage", "eco_final", "--margins", "port",
+            "--figures", "cells_added,cells_resized,cells_moved,cells_removed,nets_rerouted"))
+
+    def test_eco_with_changes_passes(self):
+        metrics = FINAL.replace("eco_port", "port")
+        result = self.eco(metrics, ECO_CHECKS)
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertIn("cells_added 67 (recorded)", result.stdout)
+
+    def test_eco_negative_port_margin_fails(self):
+        metrics = FINAL.replace("eco_port", "port").replace("port_eq_out_ns 0.0656", "port_eq_out_ns -0.0020")
+        result = self.eco(metrics, ECO_CHECKS)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("FAIL eco_final port_eq_out_ns", result.stdout)
+
+    def test_eco_router_violation_fails(self):
+        result = self.eco(FINAL.replace("eco_port", "port"), ECO_CHECKS.replace("router_drc 0", "router_drc 3"))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("FAIL eco_final router_drc 3", result.stdout)
+
+    def test_eco_missing_count_fails(self):
+        checks = "".join(line + "\n" for line in ECO_CHECKS.splitlines() if "unpowered" not in line)
+        result = self.eco(FINAL.replace("eco_port", "port"), checks)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("unpowered_pins: missing", result.stdout)
+
+
+ECO_CHECKS = """router_drc 0
+wiring_faults 0
+unrouted_nets 0
+illegal_placement 0
+unpowered_pins 0
+unconstrained_endpoints 0
+cells_added 67
+cells_resized 3
+cells_moved 1
+cells_removed 1
+nets_rerouted 140
+limit_violations 0
+"""
 
 
 if __name__ == "__main__":
