@@ -106,13 +106,14 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.gds.sig
 	    --top ice --out $@ > $(BUILD)/logs/6_gds.log 2>&1
 
 # HAND-OFF VIEWS
-# Liberty at each corner, abstract LEF, constraints and netlist, beside the
-# GDS and the SPEF of the final stage.
+# Liberty and SPEF at each corner, abstract LEF, the constraints of each mode,
+# netlist and GDS. One session for each corner and one for the shift mode.
 views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-	for corner in ss ff; do \
-	    ICE_CORNER=$$corner $(LAYOUT_ENV) $(call layout,flow/views.tcl) > $(BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
+	for view in ss:func ff:func ss:shift; do \
+	    ICE_CORNER=$${view%:*} ICE_MODE=$${view#*:} $(LAYOUT_ENV) $(call layout,flow/views.tcl) \
+	        > $(BUILD)/logs/views_$${view%:*}_$${view#*:}.log 2>&1 || exit 1; \
 	done
-	cp $(BUILD)/6_final.gds $(BUILD)/6_final.spef $(BUILD)/views/
+	cp $(BUILD)/6_final.gds $(BUILD)/views/ice.gds
 
 # SIGN-OFF
 # The whole sign-off run and the project's own checks, from the sources to GDS.

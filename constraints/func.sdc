@@ -24,7 +24,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off views set ::ideal_inputs, because the timing model counts a
+# port's driving cell, the clock port's too, into every arc, and the top level
+# adds its own.
+if {![info exists ::ideal_inputs] || !$::ideal_inputs} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3 [all_outputs]
 
 # CLK INTERFACES
