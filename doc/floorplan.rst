@@ -108,6 +108,15 @@ strip in four columns, so that it starts and ends near its ports. The
 ``pclk`` flops form chain 15. A flop whose data come from the other clock
 never ends a chain.
 
+Within a chain, the flops of one clock net follow each other, and the groups
+keep the order of their middle flops. Flops under different clock gates
+differ in arrival by more than a direct scan path's delay, so a link between
+them needs hold buffers in shift mode. In run 007, which stitched by place
+alone, a third of the links crossed a gate and carried 5,700 of the 6,100
+hold buffers on shift paths; grouping cut the shift hold buffers at the route
+stage from 1,605 to 87 and adds 2.4% to the routed wire
+(``runs/009-cells-added.rst``).
+
 Clock trees
 -----------
 
@@ -149,13 +158,49 @@ on extracted wires, reroutes only what it touched, and changes no threshold
 voltage. Fill then places decaps first and fillers after, each gap with the
 threshold voltage of its neighbours, whose implants differ.
 
+The full adder (FAx1) has V1 cuts in its pins that lie 9 nm off the router's
+grid. In run 007 the router put 4,709 vias on the next M2 track beside them,
+18 nm away and partly overlapping, which the deck's corner rule V1.S.2 forbids
+and the technology LEF does not state. Before detailed routing the flow adds
+to each full adder an obstruction 5 nm larger than each of those cuts, so the
+router keeps its vias a track further off. The obstruction stays in the
+database, so the ECO stage's reroute keeps to it too.
+
+ECO port margins
+----------------
+
+The ECO revision raises the LLR budget from 296 to 400 ps and the equalized
+budget, ``eq_ready`` included, from 296 to 370 ps. Sign-off times the base at
+296 ps, but the placement, tree, routing and timing ECO stages read the
+constraints and then set the ECO's budgets on those ports
+(``flow/port_budgets.tcl``), so every repair works to the ECO's figures. The
+base then keeps at least 104 ps on the LLR paths and 74 ps on the equalized
+ones, unless a path misses at the ECO budget. Every stage writes the worst
+slack of four groups (LLR inputs, ``llr_ready``, equalized outputs,
+``eq_ready``) to its metrics, and the final stage writes them at both
+budgets. The stage check in CI fails on a negative slack at the ECO budgets
+that the pending list does not give.
+
 Power grid
 ----------
 
 Each supply has M1 rails with M2 followpins, M5 straps (0.12 um) every 5.4 um,
 M8 straps (1.6 um) every 10.8 um and M9 straps (1.6 um) every 21.6 um. The M9
-straps are the block's supply pins. Over the SRAMs, M5 straps at the same pitch
-tie the macros' M4 supply pins to the M8 straps.
+straps are the block's supply pins. Over each band macro the M5 straps come
+every 2.7 um, and over each coefficient macro every 1.35 um, to tie the
+macros' M4 supply pins to the M8 straps.
+
+Each M5 strap joins an M8 strap through a stack of V5, V6 and V7 arrays of
+eight rows of cuts at a pitch of 78 nm. The stack's M6 and M7 pads are then
+0.60 um tall, inside the deck's 0.64 um limit on the width of those layers
+(M6.W.2, M7.W.2). A full array under the 1.6 um M8 strap made them 1.54 um
+tall and broke M6.W.2 at every stack (run 007). Its V7 array was also one row
+longer than the V6 array below, so the outer V7 cuts had no M7 enclosure
+(V7.M7.EN.1). With eight rows on every layer the arrays line up, and the 78 nm
+pitch keeps 46 nm between cuts, above the 45 nm of V6.S.1-2-3 and
+V7.S.1-2-3. Narrower M8 straps were tried first (run 008): 0.544 um straps
+cleared both rules, but their three times higher resistance and the shorter
+arrays took the drop at the coefficient macros to 3.9%.
 
 The drop is worked out at the typical corner (0.70 V), where the limit of 3%
 is 21 mV on each rail. The drop of the top level's grid and bumps adds to the
@@ -164,27 +209,27 @@ block's own, so we aim the block at a third of the limit.
 Current
 ~~~~~~~
 
-* SRAMs: 34 x 3.5 mW = 119 mW, or 5.0 mA a macro (3.6 uA/um2 over it).
-* Logic: the synthesis power estimate with the activity of the workload run is
-  151 mW at the slow corner, with no clock tree. The run stopped at a latency
-  assertion after 56 us, so the activity is that of the training symbols and
-  the first data symbols. We allow 1.5 times that for the clock tree and the
-  repair buffers, and 1.23 times for the typical supply ((0.70 / 0.63)^2),
-  which gives 280 mW (an estimate).
-* The logic current (0.40 A) spreads over the rows of the spine and the
-  channels, 51,300 um2, so J = 7.8 uA/um2.
+* SRAMs: 7.3 mW each in the sign-off's power run (run 007), 3.5 mW of it added
+  to the typical view's figure so that every macro counts as active. That is
+  10.4 mA a macro, 7.4 uA/um2 over a band macro (16.72 x 84 um) and
+  29 uA/um2 over a coefficient macro (16.72 x 21.6 um).
+* Logic: 284 mW for the whole block in run 007, which leaves about 0.40 A for
+  the logic over the rows of the spine and the channels, 51,300 um2, so
+  J = 7.8 uA/um2.
 
 Drop on one rail
 ~~~~~~~~~~~~~~~~
 
 Wire resistances are per um of length, scaled from the kit's values at the
-least width: M1 70.4 ohm/um and M2 46.2 ohm/um at 18 nm, M5 3.86 ohm/um at 0.12 um,
-M8 0.21 ohm/um at 1.6 um. A via cut is 17.2 ohm on V1 to V3, 11.8 ohm on V4 and
-V5, 8.2 ohm on V6 and V7 and 6.3 ohm on V8. A segment of length L fed at both
-ends with current i per um drops i r L^2 / 8 at its middle.
+least width: M1 70.4 ohm/um and M2 46.2 ohm/um at 18 nm, M4 5.07 ohm/um at the
+macros' 0.096 um pins, M5 3.86 ohm/um at 0.12 um, M8 0.25 ohm/um at 1.6 um. A
+via cut is 17.2 ohm on V1 to V3, 11.8 ohm on V4 and V5, 8.2 ohm on V6 and V7
+and 6.3 ohm on V8, so a stack of eight rows from M5 to M8 is 3.5 ohm. A
+segment of length L fed at both ends with current i per um drops i r L^2 / 8
+at its middle.
 
 =================================  ======================================  =========
-Path                               Figures                                 Drop (mV)
+Path, logic rows                   Figures                                 Drop (mV)
 =================================  ======================================  =========
 M1 and M2 rails between M5 straps  i = 0.54 um x J = 4.2 uA/um,            0.4
                                    r = 27.9 ohm/um, L = 5.4 um
@@ -192,19 +237,53 @@ vias M2 to M5                      4.2 uA/um x 5.4 um = 23 uA              1.1
                                    through 46 ohm
 M5 straps between M8 straps        i = J x 5.4 um = 42 uA/um,              2.4
                                    r = 3.86 ohm/um, L = 10.8 um
-vias M5 to M8                      J x 5.4 x 10.8 um2 = 0.46 mA,           0.6
-                                   about 20 cuts a layer, 1.4 ohm
-M8 straps between M9 straps        i = J x 10.8 um = 84 uA/um,             1.0
-                                   r = 0.21 ohm/um, L = 21.6 um
+vias M5 to M8                      J x 5.4 x 10.8 um2 = 0.46 mA,           1.6
+                                   eight cuts a layer, 3.5 ohm
+M8 straps between M9 straps        i = J x 10.8 um = 84 uA/um,             1.2
+                                   r = 0.25 ohm/um, L = 21.6 um
 vias M8 to M9                      1.8 mA through 196 cuts                 0.1
-total                                                                      5.6
+total                                                                      6.8
 =================================  ======================================  =========
 
-The total is 5.6 mV, 0.8% of the supply, against the block's aim of 1% and the
-limit of 3%. The M5 term grows with the M5 pitch times the square of the M8
-pitch, so halving the M8 density would take it alone to 9.4 mV, past the aim.
-Each SRAM draws its 5.0 mA through three M5 straps of 84 um fed every 10.8 um,
-which drops 1.1 mV on the strap and 0.3 mV in the vias to M8.
+The coefficient macros draw a band macro's current from a quarter of its area,
+and run 007's grid fed them as it fed the logic. Their feed is worked out
+below for one macro, with the M8 term as above.
 
-These figures rest on an estimate of the logic's power and on the SRAMs'
-typical view. The sign-off's drop analysis on the routed block replaces them.
+=================================  ======================================  =========  =========
+Path, coefficient macro            Figures (new grid)                      Run 007    New grid
+                                                                           (mV)       (mV)
+=================================  ======================================  =========  =========
+M4 pins between M5 straps          21 uA/um, r = 5.07 ohm/um,              0.4        0.0
+                                   L = 5.4 um, now 1.35 um
+M5 straps between M8 straps        10.4 mA over 12 straps of 21.6 um       9.0        2.3
+                                   (3 before), r = 3.86 ohm/um,
+                                   L = 10.8 um
+vias M5 to M8                      24 stacks of 3.5 ohm (6 stacks of       2.4        1.5
+                                   1.4 ohm before), 10.4 mA
+M8 and vias to M9                  as for the logic rows                   1.3        1.3
+total                                                                      13.1       5.1
+=================================  ======================================  =========  =========
+
+Run 007's sign-off analysis put the worst drop, 14.1 mV (2.02%), on the
+coefficient macros, close to the 13.1 mV above, while the logic rows stayed
+near 8 mV. With the new grid the estimate is about 5 mV at the macros and
+7 mV in the logic rows. The sign-off analysis of run 011 measured:
+
+==================  ===========  ===========
+Worst drop          VDD (mV)     VSS (mV)
+==================  ===========  ===========
+logic rows          7.4          7.8
+band macros         6.1          3.1
+coefficient macros  9.4 (1.35%)  6.3
+==================  ===========  ===========
+
+The logic rows match the estimate. The coefficient macros still carry the
+worst drop on VDD, about twice the estimate, so the M8 straps and the M9 feed
+above them take more than the hand figure allows. That is above the aim of
+a third of the limit (7 mV), but within the 3% limit with 1.65% left for the
+top level's grid and bumps on VDD. The M5 term grows with
+the M5 pitch times the square of the M8 pitch, so narrowing the M8 straps or
+thinning them out would undo this.
+
+These figures rest on the sign-off's power figures and on the SRAMs' typical
+view. The sign-off's drop analysis on the routed block replaces them.

@@ -27,7 +27,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # rails that run beside a macro. The straps over a band macro come at twice the
 # core's density, and over a coefficient macro at four times, because each
 # stack carries a short via array and the two coefficient macros draw a band
-# macro's current from an eighth of its area (doc/floorplan.rst).
+# macro's current from a quarter of its area (doc/floorplan.rst).
 define_pdn_grid -name band_sram -voltage_domains CORE -macro -cells {fakeram_256x128} \
     -halo {0.54 0.54 0.54 0.54}
 add_pdn_stripe -grid band_sram -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 1.35

@@ -1,10 +1,11 @@
-run,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,synth_cells,placed_cells,slvt_pct
-001-first-synthesis,4,place,-0.0214,-2.254,0.0085,,,26354.7,152425,173553,18.67
-002-output-registers (before),2,place,0.0103,0.000,0.0068,,,19186.4,107895,121274,15.55
-002-output-registers,2,place,0.0131,0.000,0.0086,,,19151.1,107895,120989,15.61
-003-placed-baseline,2,place,0.0022,0.000,0.0065,,,19380.0,108712,123285,14.00
-004-latency-two-lanes,2,place,0.0106,0.000,0.0068,,,19432.1,109887,123907,15.71
-005-equivalence,2,place,0.0106,0.000,0.0068,,,19432.1,109887,123907,15.71
-006-first-full-pass,2,final,-0.0055,-0.015,0.0059,0,0,21584.5,109887,146215,21.50
-007-rtl-freeze,2,final,0.0116,0.000,0.0050,0,0,22752.1,110240,139431,22.39
-008-grid-fix,2,final,0.0030,0.000,0.0067,0,0,20803.5,110240,135993,14.36
+run,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,synth_cells,placed_cells,slvt_pct,deck_drc,llr_margin_ps,eq_out_margin_ps,eq_ready_margin_ps
+001-first-synthesis,4,place,-0.0214,-2.254,0.0085,,,26354.7,152425,173553,18.67,,,,
+002-output-registers (before),2,place,0.0103,0.000,0.0068,,,19186.4,107895,121274,15.55,,,,
+002-output-registers,2,place,0.0131,0.000,0.0086,,,19151.1,107895,120989,15.61,,,,
+003-placed-baseline,2,place,0.0022,0.000,0.0065,,,19380.0,108712,123285,14.00,,,,
+004-latency-two-lanes,2,place,0.0106,0.000,0.0068,,,19432.1,109887,123907,15.71,,,,
+005-equivalence,2,place,0.0106,0.000,0.0068,,,19432.1,109887,123907,15.71,,,,
+006-first-full-pass,2,final,-0.0055,-0.015,0.0059,0,0,21584.5,109887,146215,21.50,,,,
+007-rtl-freeze,2,final,0.0116,0.000,0.0050,97,0,22752.1,110240,139431,22.39,5546,107.7,156.2,40.8
+008-grid-fix,2,final,0.0030,0.000,0.0067,0,0,20803.5,110240,135993,14.36,,84.3,176.4,62.3
+011-drc-closure,2,final,0.0087,0.000,0.0056,136,0,21884.7,110240,143985,24.67,0,126.9,192.9,169.2
