@@ -17,7 +17,7 @@ LAYOUT_ENV := ICE_BUILD=$(BUILD) ICE_NETLIST=$(BUILD)/1_synth.v
 # SRAM clock pins lead the register mean by this much at SS (doc/floorplan.rst).
 SRAM_OFFSET_PS := 70
 
-.PHONY: all synth floorplan place cts route eco final gds views early check picture signoff clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views early check picture signoff signoff-ice clean FORCE
 all: final
 
 synth: $(BUILD)/1_synth.v
@@ -116,9 +116,13 @@ views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	cp $(BUILD)/6_final.gds $(BUILD)/views/ice.gds
 
 # SIGN-OFF
-# The whole sign-off run and the project's own checks, from the sources to GDS.
-signoff: views
-	signoff run signoff/ice.toml -j 2 --out build/signoff/ice
+# Both revisions from the sources to GDS, the sign-off command on each and the
+# project's own checks. With make -j 2 the two revisions' runs go side by side,
+# in about 30 GB of memory.
+signoff: signoff-ice eco-signoff
+
+signoff-ice: views
+	signoff run signoff/ice.toml -j 8 --out build/signoff/ice
 	scripts/run_scan_sim.sh $(BUILD)/6_final.v $(BUILD)/scan_chains.txt build/scan/final
 	scripts/run_xcheck.sh
 	scripts/run_bench.sh workload
