@@ -20,10 +20,10 @@ The pin order of each revision is ``doc/pins/ice.csv`` and
 are counted from west to east (north and south) or from south to north (east
 and west).
 
-The figures below name their run. Run 007 is the base as it stands. The ECO
-figures come from the ECO's development run on a copy of run 007's routed
-database (``runs/010-eco-first.rst``). Both are rebuilt from the sources by
-``make signoff`` and will be restated then.
+The figures below name their run. Run 011 is the base as it stands, signed
+off. The ECO figures come from the ECO stage built on run 011's routed
+database, timed by the flow (sign-off has not yet judged the ECO). Both are
+rebuilt from the sources by ``make signoff``.
 
 Ports and budgets
 -----------------
@@ -56,17 +56,18 @@ In the shift mode every port has 2.0 ns on a 10 ns clock. ``rst_n`` and
 ``presetn`` are asynchronous. Each reaches only its own synchronizer, within
 740 ps of the port, and has no hold check.
 
-The slack left at the ports with each revision's own budgets, as the
-sign-off timing reads it (setup at SS, hold at FF), is below. The base
-figures are those of run 007, the ECO figures those of its development run.
+The slack left at the ports with each revision's own budgets is below,
+setup at SS and hold at FF, from the layout flow's timing of each final
+database with extracted wires (run 011 and its ECO stage). Sign-off's setup
+figures in run 011 were within 8 ps of the flow's.
 
 =====================  ==========  ==========  ==========  ==========
 Interface              Base setup  Base hold   ECO setup   ECO hold
 =====================  ==========  ==========  ==========  ==========
-LLR inputs             +119.3 ps   +12.6 ps    +15.2 ps    +13.0 ps
-``llr_ready``          +136.5 ps   +123.3 ps   +56.8 ps    +113.7 ps
-equalized outputs      +179.0 ps   +61.9 ps    +52.7 ps    +88.8 ps
-``eq_ready``           +53.9 ps    +28.7 ps    +13.1 ps    +18.8 ps
+LLR inputs             +125.3 ps   +22.9 ps    +21.3 ps    +22.9 ps
+``llr_ready``          +176.1 ps   +76.1 ps    +72.1 ps    +76.1 ps
+equalized outputs      +193.9 ps   +16.2 ps    +15.5 ps    +47.9 ps
+``eq_ready``           +167.6 ps   +26.1 ps    +14.6 ps    +58.4 ps
 =====================  ==========  ==========  ==========  ==========
 
 Clocks
@@ -78,21 +79,22 @@ pair 4 and ``pclk`` at that of pair 6. The views are written with an ideal
 clock port, so the latencies below are those the top level sees from the pin.
 
 ============================  ==============  ==============
-Figure (run 007)              SS, late        FF, early
+Figure (run 011)              SS, late        FF, early
 ============================  ==============  ==============
-``clk`` registers, mean       369.4 ps        204.5 ps
-``clk`` registers, range      354.2 to 395.4  192.1 to 219.8
-``pclk`` registers, mean      204.7 ps        111.8 ps
-SRAM clock pins ahead of the  50.7 to 87.0    23.8 to 46.8
+``clk`` registers, mean       351.6 ps        190.6 ps
+``clk`` registers, range      331.4 to 370.3  180.1 to 207.4
+``pclk`` registers, mean      231.9 ps        122.3 ps
+SRAM clock pins ahead of the  57.3 to 82.8    23.8 to 40.1
 ``clk`` register mean
 ============================  ==============  ==============
 
-With a BUFx2_ASAP7_75t_R driving ``clk``, as the block's constraints assume,
-the ``clk`` means are 391.9 ps at SS and 212.2 ps at FF. The top level
+These figures are with a BUFx2_ASAP7_75t_R driving each clock pin, as the
+block's constraints assume; the timing views are written with an ideal clock
+port, so their latencies are lower by that buffer's delay. The top level
 balances its own registers that face the block against these means, because
-the port budgets count from them. The ECO leaves the trees as they are: in
-the development run no clock cell was added, moved or resized, and every
-register and SRAM clock pin stayed within 0.62 ps of the base at both corners.
+the port budgets count from them. The ECO leaves the trees as they are: no
+clock cell is added, moved or resized, and every register and SRAM clock pin
+stays within 0.31 ps of the base at SS and 0.18 ps at FF.
 
 The SRAM offset is built into the block's tree. The top level must not
 reach into it.
@@ -118,7 +120,7 @@ The block has 16 scan chains of SDFH flops. Each chain's ``scan_in`` and
 those of chain 15 beside ``pclk``.
 
 =========  =====  ===============  =====================================
-Chains     Clock  Flops (run 007)  Output
+Chains     Clock  Flops (run 011)  Output
 =========  =====  ===============  =====================================
 0 to 14    clk    1,564 or 1,565   inverted when the length is odd
 15         pclk   344              as shifted in
@@ -148,9 +150,10 @@ supplies and signals use M2 to M7, but the abstract LEF obstructs every metal
 layer over the whole block, so no top-level wire crosses it.
 
 Static drop is limited to 3% per rail (21 mV at 0.70 V) for the top level and
-the block together. The sign-off analysis of run 007, with every M9 strap
-held at the supply, gives the block's own drop as 2.02% on VDD and 1.53% on
-VSS at 283.9 mW (the workload at TT, 247.0 mW of it in the SRAMs). The top
-level's grid and bumps therefore have 0.98% (6.9 mV) on VDD and 1.47%
-(10.3 mV) on VSS down to the straps. The ECO leaves the grid and the
-consumption as they are, and its drop was not analysed again.
+the block together. The sign-off analysis of run 011, with every M9 strap
+held at the supply, gives the block's own drop as 1.35% (9.4 mV, at the
+coefficient macros) on VDD and 1.11% (7.8 mV) on VSS at 283.1 mW (the workload
+at TT, 247.0 mW of it in the SRAMs). The top level's grid and bumps therefore
+have 1.65% (11.6 mV) on VDD and 1.89% (13.2 mV) on VSS down to the straps. The
+ECO leaves the grid and the consumption as they are; its drop has not been
+analysed again.
