@@ -17,7 +17,7 @@ LAYOUT_ENV := ICE_BUILD=$(BUILD) ICE_NETLIST=$(BUILD)/1_synth.v
 # SRAM clock pins lead the register mean by this much at SS (doc/floorplan.rst).
 SRAM_OFFSET_PS := 70
 
-.PHONY: all synth floorplan place cts route eco final gds views early check picture signoff signoff-ice clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views early check picture signoff signoff-ice views-ice clean FORCE
 all: final
 
 synth: $(BUILD)/1_synth.v
@@ -107,13 +107,17 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.gds.sig
 
 # HAND-OFF VIEWS
 # Liberty and SPEF at each corner, abstract LEF, the constraints of each mode,
-# netlist and GDS. One session for each corner and one for the shift mode.
-views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+# netlist, GDS and the routed database. One session for each corner and one for
+# the shift mode. 'make views' writes them for both revisions.
+views: views-ice eco-views
+
+views-ice: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	for view in ss:func ff:func ss:shift; do \
 	    ICE_CORNER=$${view%:*} ICE_MODE=$${view#*:} $(LAYOUT_ENV) $(call layout,flow/views.tcl) \
 	        > $(BUILD)/logs/views_$${view%:*}_$${view#*:}.log 2>&1 || exit 1; \
 	done
 	cp $(BUILD)/6_final.gds $(BUILD)/views/ice.gds
+	cp $(BUILD)/6_final.odb $(BUILD)/views/ice.odb
 
 # SIGN-OFF
 # Both revisions from the sources to GDS, the sign-off command on each and the
@@ -121,7 +125,7 @@ views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 # in about 30 GB of memory.
 signoff: signoff-ice eco-signoff
 
-signoff-ice: views
+signoff-ice: views-ice
 	signoff run signoff/ice.toml -j 8 --out build/signoff/ice
 	scripts/run_scan_sim.sh $(BUILD)/6_final.v $(BUILD)/scan_chains.txt build/scan/final
 	scripts/run_xcheck.sh

@@ -34,6 +34,7 @@ eco-views: $(BUILD_ECO)/6_final.odb $(BUILD_ECO)/6_final.gds
 	        > $(BUILD_ECO)/logs/views_$${view%:*}_$${view#*:}.log 2>&1 || exit 1; \
 	done
 	cp $(BUILD_ECO)/6_final.gds $(BUILD_ECO)/views/ice.gds
+	cp $(BUILD_ECO)/6_final.odb $(BUILD_ECO)/views/ice.odb
 
 # CLOCK FREEZE
 # Every register's clock arrival against the base, one corner a session.
