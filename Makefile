@@ -121,12 +121,16 @@ views-ice: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 # SIGN-OFF
 # Both revisions from the sources to GDS, the sign-off command on each and the
-# project's own checks. With make -j 2 the two revisions' runs go side by side,
-# in about 30 GB of memory.
+# project's own checks, base first. One whole run at 8 jobs took more than the
+# 47 GB of the machine (its timing sessions load the whole layout, about 3.7 GB
+# each), so the two revisions run one after the other at SIGNOFF_JOBS = 6; do
+# not give make -j. SIGNOFF_FLAGS = --release runs the release bars.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 signoff: signoff-ice eco-signoff
 
 signoff-ice: views-ice
-	signoff run signoff/ice.toml -j 8 --out build/signoff/ice
+	signoff run signoff/ice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ice
 	scripts/run_scan_sim.sh $(BUILD)/6_final.v $(BUILD)/scan_chains.txt build/scan/final
 	scripts/run_xcheck.sh
 	scripts/run_bench.sh workload

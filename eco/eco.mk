@@ -51,7 +51,8 @@ eco-check: $(BUILD_ECO)/6_final.odb
 
 # SIGN-OFF
 eco-signoff: eco-views eco-check
-	signoff run signoff/ice_eco.toml -D base=$(BUILD) -D eco=$(BUILD_ECO) -j 8 --out build/signoff/ice_eco
+	signoff run signoff/ice_eco.toml -D base=$(BUILD) -D eco=$(BUILD_ECO) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    --out build/signoff/ice_eco
 	scripts/run_scan_sim.sh $(BUILD_ECO)/6_final.v $(BUILD)/scan_chains.txt build/scan/eco
 	tools/equiv.sh $(BUILD_ECO)/6_final.v $(BUILD)/1_synth/stages build/equiv_eco
 
