@@ -13,17 +13,20 @@ We take ``ice_eco`` if the top level moves the decoder cluster as planned,
 and ``ice`` if the cluster stays where it is. The two are not mixed: the pin
 order, the views and the budgets of one revision go together. The views of
 each revision (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF at SS
-and FF, SDC of each mode) are built by ``make views`` into
-``build/ice/views`` and by ``make eco-views`` into ``build/ice_eco/views``.
+and FF, SDC of each mode, routed database) are built by ``make views`` into
+``build/ice/views`` and ``build/ice_eco/views`` (``make eco-views`` alone
+for the ECO). Each Liberty view is written in a session with one corner
+loaded, from constraints with no driving cell on any input, the clock
+port included.
 The pin order of each revision is ``doc/pins/ice.csv`` and
 ``doc/pins/ice_eco.csv``, written by ``make pins``. Along each edge the pins
 are counted from west to east (north and south) or from south to north (east
 and west).
 
 The figures below name their run. Run 011 is the base as it stands, signed
-off. The ECO figures come from the ECO stage built on run 011's routed
-database, timed by the flow (sign-off has not yet judged the ECO). Both are
-rebuilt from the sources by ``make signoff``.
+off; run 012 is the ECO stage built on run 011's routed database. Release
+run 013 rebuilt both from the sources on a clean checkout with the same
+layouts and judged both at the release bars (``runs/013-release.rst``).
 
 Ports and budgets
 -----------------
@@ -155,5 +158,5 @@ held at the supply, gives the block's own drop as 1.35% (9.4 mV, at the
 coefficient macros) on VDD and 1.11% (7.8 mV) on VSS at 283.1 mW (the workload
 at TT, 247.0 mW of it in the SRAMs). The top level's grid and bumps therefore
 have 1.65% (11.6 mV) on VDD and 1.89% (13.2 mV) on VSS down to the straps. The
-ECO leaves the grid and the consumption as they are; its drop has not been
-analysed again.
+ECO leaves the grid and the consumption as they are; sign-off of the ECO in
+run 013 read the same drop (1.35% on VDD, 1.11% on VSS) at 283.1 mW.

@@ -9,3 +9,5 @@ run,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,synth_cells,pla
 007-rtl-freeze,2,final,0.0116,0.000,0.0050,97,0,22752.1,110240,139431,22.39,5546,107.7,156.2,40.8
 008-grid-fix,2,final,0.0030,0.000,0.0067,0,0,20803.5,110240,135993,14.36,,84.3,176.4,62.3
 011-drc-closure,2,final,0.0087,0.000,0.0056,136,0,21884.7,110240,143985,24.67,0,126.9,192.9,169.2
+012-eco-on-run-011 (ECO budgets),2,eco_final,0.0099,0.000,0.0056,,0,21891.4,110240,144051,24.65,0,22.9,14.5,16.2
+013-release,2,final,0.0087,0.000,0.0056,136,0,21884.7,110240,143985,24.67,0,126.9,192.9,169.2
