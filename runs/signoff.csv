@@ -15,3 +15,20 @@ ice,setup_slack_ns,0.016682
 ice,synth_cells,110240
 ice,timed_endpoints,104891
 ice,wire_length_um,1.19165e+06
+ice_eco,bench_iteration_cycles,15914
+ice_eco,bench_lanes,2
+ice_eco,cell_area_um2,21891.4
+ice_eco,core_area_um2,97225.5
+ice_eco,die_area_um2,99993.1
+ice_eco,eco_changed_cells,71
+ice_eco,excepted_endpoints,992
+ice_eco,exceptions,16
+ice_eco,hold_slack_ns,0.003564
+ice_eco,lane_iteration_cycles,31828
+ice_eco,max_delays_ns,0.74
+ice_eco,period_ns,0.74
+ice_eco,power_mw,283.103
+ice_eco,setup_slack_ns,0.016681
+ice_eco,synth_cells,110240
+ice_eco,timed_endpoints,104891
+ice_eco,wire_length_um,1.19878e+06
