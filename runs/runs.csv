@@ -11,3 +11,5 @@ run,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,synth_cells,pla
 011-drc-closure,2,final,0.0087,0.000,0.0056,136,0,21884.7,110240,143985,24.67,0,126.9,192.9,169.2
 012-eco-on-run-011 (ECO budgets),2,eco_final,0.0099,0.000,0.0056,,0,21891.4,110240,144051,24.65,0,22.9,14.5,16.2
 013-release,2,final,0.0087,0.000,0.0056,136,0,21884.7,110240,143985,24.67,0,126.9,192.9,169.2
+014-release,2,final,0.0087,0.000,0.0056,136,0,21884.7,110240,143985,24.67,0,126.9,192.9,169.2
+014-release (ECO budgets),2,eco_final,0.0099,0.000,0.0056,,0,21891.4,110240,144051,24.65,0,22.9,14.5,16.2
