@@ -84,8 +84,8 @@ Where a cover has not run yet, the last column says so.
      - ``eq_ready`` acts in its own cycle on the output registers' load
        enable and the FIFO read, with its pin beside those registers.
      - Bench run ``stalls`` (random ``eq_ready`` against the model's stream);
-       sign-off timing of the ``eq_ready`` path in both revisions (run 013:
-       ``eq_ready`` into the output data clock gate met at SS in both, and
+       sign-off timing of the ``eq_ready`` path in both revisions (runs 013
+       and 014: ``eq_ready`` into the output data clock gate met at SS in both, and
        set the ECO's worst setup at TT, +115.5 ps).
    * - R8
      - 12,000 um2 of standard cells give a 3:2 core 362 um wide, but two

@@ -25,8 +25,9 @@ and west).
 
 The figures below name their run. Run 011 is the base as it stands, signed
 off; run 012 is the ECO stage built on run 011's routed database. Release
-run 013 rebuilt both from the sources on a clean checkout with the same
-layouts and judged both at the release bars (``runs/013-release.rst``).
+runs 013 and 014 rebuilt both from the sources on clean checkouts with the
+same layouts; run 014 signed off both at the release bars
+(``runs/014-release.rst``).
 
 Ports and budgets
 -----------------
@@ -159,4 +160,4 @@ coefficient macros) on VDD and 1.11% (7.8 mV) on VSS at 283.1 mW (the workload
 at TT, 247.0 mW of it in the SRAMs). The top level's grid and bumps therefore
 have 1.65% (11.6 mV) on VDD and 1.89% (13.2 mV) on VSS down to the straps. The
 ECO leaves the grid and the consumption as they are; sign-off of the ECO in
-run 013 read the same drop (1.35% on VDD, 1.11% on VSS) at 283.1 mW.
+runs 013 and 014 read the same drop (1.35% on VDD, 1.11% on VSS) at 283.1 mW.

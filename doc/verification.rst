@@ -181,7 +181,7 @@ the bars are 85% and 70%. Four more control mutants were proved equivalent and
 replaced. The clock gate checks catch mutants 19 and 102, both in the
 ``limits`` run of the second bench. A release counts only the design's own
 bench, which catches 29 of 30 and 15 of 20 and meets both bars as well;
-release run 013 read exactly that on both revisions, with survivors 19, 90,
+release runs 013 and 014 read exactly that on both revisions, with survivors 19, 90,
 98, 102, 106 and 112.
 
 Four mutants survive. We read the RTL around each and found no port-visible
