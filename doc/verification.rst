@@ -385,3 +385,28 @@ states and fails if any control output (``tone_ready``, ``llr_ready``,
 ``eq_valid``, ``eq_last``, ``apb_pready``, ``apb_pslverr``) is unknown after
 reset. With the reset of ``eq_last`` taken out of a scratch copy of the RTL,
 it failed with 10,885 unknown samples of ``eq_last``.
+
+ECO checks
+----------
+
+``make eco-check`` runs two checks of the ECO revision after its stage.
+
+* Clock freeze (``scripts/check_clock_freeze.py``): every register's and
+  macro's clock arrival, late and early, at SS and at FF, one corner a
+  session, from the base's and the ECO's final databases, must stay within
+  5 ps of the base, and every clock cell (buffers, inverters and clock gates
+  of the tree) must keep its master, place and orientation; a clock pin or a
+  clock cell that one side has and the other lacks fails. Its unit test
+  (``tests/unit/test_check_clock_freeze.py``) shows it failing on a late and
+  on an early shift over the limit, a missing pin, and a clock cell resized,
+  moved or added, and passing on a shift within the limit.
+* Constraint pair (``scripts/check_sdc_pair.py``): the ECO's constraints
+  are copies of the base's that differ only in the four ECO budgets. With
+  comments and blank lines left out, every line must be equal, except the
+  ``-max`` delays of the LLR inputs and ``llr_ready`` (296 to 400 ps) and
+  of the equalized outputs and ``eq_ready`` (296 to 370 ps); each of those
+  four must be found in the functional mode's file. A change to the base's
+  constraints that the ECO's copy does not follow therefore fails it. Its
+  unit test (``tests/unit/test_check_sdc_pair.py``) shows it failing on a
+  wrong ECO budget (380 ps), a missing one, a changed budget of another
+  interface, a changed clock period and a line added to the base alone.

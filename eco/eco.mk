@@ -37,7 +37,8 @@ eco-views: $(BUILD_ECO)/6_final.odb $(BUILD_ECO)/6_final.gds
 	cp $(BUILD_ECO)/6_final.odb $(BUILD_ECO)/views/ice.odb
 
 # CLOCK FREEZE
-# Every register's clock arrival against the base, one corner a session.
+# Every register's clock arrival against the base, one corner a session, and
+# the ECO's constraints against the base's: only the four ECO budgets differ.
 eco-check: $(BUILD_ECO)/6_final.odb
 	@mkdir -p $(BUILD_ECO)/clock
 	for corner in ss ff; do \
@@ -48,6 +49,9 @@ eco-check: $(BUILD_ECO)/6_final.odb
 	done
 	$(PYTHON) scripts/check_clock_freeze.py --base $(BUILD_ECO)/clock/base_ss.txt $(BUILD_ECO)/clock/base_ff.txt \
 	    --eco $(BUILD_ECO)/clock/eco_ss.txt $(BUILD_ECO)/clock/eco_ff.txt
+	$(PYTHON) scripts/check_sdc_pair.py --base constraints/func.sdc --eco constraints/eco/func.sdc \
+	    --base constraints/shift.sdc --eco constraints/eco/shift.sdc --require constraints/eco/func.sdc \
+	    --budget llr_inputs=400 --budget llr_ready=400 --budget eq_outputs=370 --budget eq_ready=370
 
 # SIGN-OFF
 eco-signoff: eco-views eco-check

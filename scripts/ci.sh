@@ -13,6 +13,7 @@ python3 tests/unit/test_check_targets.py
 python3 tests/unit/test_check_stage.py
 python3 tests/unit/test_check_clock_freeze.py
 python3 tests/unit/test_pin_order.py
+python3 tests/unit/test_check_sdc_pair.py
 
 step "sign-off: lock, design, bench, mutants, coverage"
 signoff run signoff/ice.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function
