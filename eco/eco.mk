@@ -36,9 +36,10 @@ eco-views: $(BUILD_ECO)/6_final.odb $(BUILD_ECO)/6_final.gds
 	cp $(BUILD_ECO)/6_final.gds $(BUILD_ECO)/views/ice.gds
 	cp $(BUILD_ECO)/6_final.odb $(BUILD_ECO)/views/ice.odb
 
-# CLOCK FREEZE
-# Every register's clock arrival against the base, one corner a session, and
-# the ECO's constraints against the base's: only the four ECO budgets differ.
+# CLOCK AND GRID FREEZE
+# Every register's clock arrival against the base, one corner a session; the
+# ECO's constraints against the base's (only the four ECO budgets differ); and
+# every supply wire and via against the base's.
 eco-check: $(BUILD_ECO)/6_final.odb
 	@mkdir -p $(BUILD_ECO)/clock
 	for corner in ss ff; do \
@@ -52,6 +53,7 @@ eco-check: $(BUILD_ECO)/6_final.odb
 	$(PYTHON) scripts/check_sdc_pair.py --base constraints/func.sdc --eco constraints/eco/func.sdc \
 	    --base constraints/shift.sdc --eco constraints/eco/shift.sdc --require constraints/eco/func.sdc \
 	    --budget llr_inputs=400 --budget llr_ready=400 --budget eq_outputs=370 --budget eq_ready=370
+	$(PYTHON) scripts/check_supply_freeze.py --base $(BUILD)/6_final.def --eco $(BUILD_ECO)/6_final.def
 
 # SIGN-OFF
 eco-signoff: eco-views eco-check

@@ -16,11 +16,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_extraction_rules_file $platform/rcx_patterns.rules
 
 # GLOBAL ROUTE
+# The congestion report is emptied before each global route, so that an
+# empty one says that no gcell is over capacity (scripts/check_targets.py).
 # M2 and M3 lose more capacity than the layers above, because the cells' pins
 # and the M2 rails crowd them.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.20
+close [open $build/5_route.congestion.rpt w]
 global_route -congestion_report_file $build/5_route.congestion.rpt
 estimate_parasitics -global_routing
 report_wns
@@ -37,6 +40,7 @@ repair_timing -setup -setup_margin 5 -skip_vt_swap
 repair_timing -hold -hold_margin 0 -hold_missed_only
 detailed_placement
 check_placement
+close [open $build/5_route.congestion.rpt w]
 global_route -congestion_report_file $build/5_route.congestion.rpt
 estimate_parasitics -global_routing
 report_wns

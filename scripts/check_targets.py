@@ -10,7 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import EDGE_LAYERS, INTERFACES, lef_sizes, read_def  # noqa: E402
 
 BUILD = Path("build/ice")
-LAYOUT_KEYS = ["utilization", "aspect_ratio", "slvt_share", "pin_plan"]
+LAYOUT_KEYS = ["utilization", "aspect_ratio", "slvt_share", "pin_plan", "placed_instances_goal", "slvt_goal",
+               "route_overflow"]
 BENCH_KEYS = ["llr_to_write_cycles", "read_to_output_cycles", "symbol_rate"]
 
 UTILIZATION_PCT = 66.0
@@ -20,6 +21,11 @@ ASPECT = 1.5
 # core sized at exactly 3:2 lands within 1%. Two such steps are allowed.
 ASPECT_TOLERANCE = 0.02
 SLVT_SHARE_PCT = 25.0
+# Goals of release 1.1, tighter than the specification's limits: placed
+# instances (macros in, taps and fill out), SLVT share, and the global route's
+# overflow, which detailed routing must not be left to clear.
+PLACED_INSTANCES_GOAL = 128000
+SLVT_GOAL_PCT = 20.0
 LLR_TO_WRITE_CYCLES = 12
 READ_TO_OUTPUT_CYCLES = 24
 LANE_ITERATION_CYCLES = 36720
@@ -29,6 +35,9 @@ LIMITS = {
     "aspect_ratio": f"{ASPECT:g}+-{100 * ASPECT_TOLERANCE:g}%",
     "slvt_share": f"<={SLVT_SHARE_PCT:g}%",
     "pin_plan": "0",
+    "placed_instances_goal": f"<={PLACED_INSTANCES_GOAL}",
+    "slvt_goal": f"<={SLVT_GOAL_PCT:g}%",
+    "route_overflow": "0",
     "llr_to_write_cycles": f"<={LLR_TO_WRITE_CYCLES}",
     "read_to_output_cycles": f"<={READ_TO_OUTPUT_CYCLES}",
     "symbol_rate": f"<={LANE_ITERATION_CYCLES}",
@@ -184,6 +193,53 @@ def check_slvt(results, layout):
                    [f"{slvt} SLVT of {len(masters)} placed cells (macros in, taps and fill out)"])
 
 
+def placed_cells(layout):
+    return [master for master, *_ in layout["components"].values() if not master.startswith(PHYSICAL_ONLY)]
+
+
+def check_instances_goal(results, layout):
+    key = "placed_instances_goal"
+    if unplaced(results, key, layout):
+        return
+    count = len(placed_cells(layout))
+    results.report(key, count <= PLACED_INSTANCES_GOAL, str(count), LIMITS[key],
+                   ["placed cells, macros in, taps and fill out"])
+
+
+def check_slvt_goal(results, layout):
+    key = "slvt_goal"
+    if unplaced(results, key, layout):
+        return
+    masters = placed_cells(layout)
+    if not masters:
+        return results.report(key, False, "none", LIMITS[key], ["no placed cells besides taps and fill"])
+    slvt = sum(master.endswith("_ASAP7_75t_SL") for master in masters)
+    figure = 100 * slvt / len(masters)
+    results.report(key, figure <= SLVT_GOAL_PCT, f"{figure:.2f}%", LIMITS[key],
+                   [f"{slvt} SLVT of {len(masters)} placed cells"])
+
+
+def check_overflow(results, path):
+    """Gcells over capacity in the global route's congestion report; each entry must be read."""
+    key = "route_overflow"
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        return results.report(key, False, "none", LIMITS[key], [f"congestion report unreadable ({error})"])
+    entries = [chunk for chunk in re.split(r"^violation type:", text, flags=re.M)[1:]]
+    stray = re.split(r"^violation type:", text, flags=re.M)[0].strip()
+    if stray:
+        return results.report(key, False, "none", LIMITS[key], [f"{path}: unparsed text before the first entry"])
+    tracks = 0
+    for entry in entries:
+        match = re.search(r"capacity:(\d+) usage:(\d+) congestion:(\d+)", entry)
+        if not match:
+            return results.report(key, False, "none", LIMITS[key], [f"{path}: an entry without its figures"])
+        tracks += int(match.group(3))
+    results.report(key, not entries, str(tracks), LIMITS[key],
+                   [f"{len(entries)} gcells over capacity by {tracks} tracks in {path}"])
+
+
 def pin_edge(x, y, die):
     if x <= die[0] + 1:
         return "west"
@@ -285,6 +341,8 @@ def main():
     parser.add_argument("--bench-log", nargs="+",
                         default=["build/tb/workload.log", "build/latency/workload.log", "build/latency/mods.log"],
                         help="bench logs: the workload run and the runs with the latency probe")
+    parser.add_argument("--congestion", default=str(BUILD / "5_route.congestion.rpt"),
+                        help="the global route's congestion report")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--only", default="all", help="layout, bench, all, or keys separated by commas")
     args = parser.parse_args()
@@ -303,11 +361,15 @@ def main():
         checks = {"utilization": lambda: check_utilization(results, args),
                   "aspect_ratio": lambda: check_aspect(results, layout),
                   "slvt_share": lambda: check_slvt(results, layout),
-                  "pin_plan": lambda: check_pins(results, layout)}
+                  "pin_plan": lambda: check_pins(results, layout),
+                  "placed_instances_goal": lambda: check_instances_goal(results, layout),
+                  "slvt_goal": lambda: check_slvt_goal(results, layout)}
         for key in LAYOUT_KEYS:
             if key not in keys:
                 continue
-            if layout is None and key != "utilization":
+            if key == "route_overflow":
+                check_overflow(results, args.congestion)
+            elif layout is None and key != "utilization":
                 results.report(key, False, "none", LIMITS[key], [reason])
             else:
                 checks[key]()

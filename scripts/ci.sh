@@ -14,6 +14,7 @@ python3 tests/unit/test_check_stage.py
 python3 tests/unit/test_check_clock_freeze.py
 python3 tests/unit/test_pin_order.py
 python3 tests/unit/test_check_sdc_pair.py
+python3 tests/unit/test_check_supply_freeze.py
 
 step "sign-off: lock, design, bench, mutants, coverage"
 signoff run signoff/ice.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function
@@ -42,7 +43,7 @@ python3 scripts/check_targets.py --def build/ice/6_final.def
 step "equivalence of the final netlist to the RTL"
 tools/equiv.sh build/ice/6_final.v build/ice/1_synth/stages build/equiv
 
-step "ECO revision through its reroute, and its clock freeze"
+step "ECO revision through its reroute, its clock freeze, constraint pair and power grid"
 make eco-final eco-check
 python3 scripts/check_stage.py build/ice_eco/6_final.metrics --checks build/ice_eco/6_final.checks --stage eco_final \
     --margins port --figures cells_added,cells_resized,cells_moved,cells_removed,nets_rerouted

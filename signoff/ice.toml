@@ -46,6 +46,16 @@ mode = "func"
 macro_mw.fakeram_256x128 = 3.5
 macro_mw.fakeram7_128x64 = 3.5
 
+# Release 1.1 goals, tighter than the specification: cell area and power on
+# the workload at TT with every SRAM counted as active.
+[[goal]]
+figure = "cell_area_um2"
+max = 21000
+
+[[goal]]
+figure = "power_mw"
+max = 280.0
+
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"

@@ -24,11 +24,28 @@ sdc = ["constraints/eco/shift.sdc"]
 # Supplies alone use M8, M9, V7 and V8, since signals route on M2 to M7.
 [frozen]
 start = "$base/6_final.def"
-keep = ["logic", "clock_tree", "outline", "ports"]
+keep = ["logic", "clock_tree", "outline", "ports", "placement"]
 layers = ["M8", "M9", "V7", "V8"]
+# The SRAMs and every other cell of the base keep their places and
+# orientations, but for the two cells that the ECO's timing repair touches on
+# the equalized outputs: it moves one cell by one site and removes one input
+# buffer (runs/012-eco-on-run-011.rst). The power grid below M8 is compared
+# by the project's own check (scripts/check_supply_freeze.py, make eco-check),
+# since the layers M1 to M7 also carry the signal wires that the ECO reroutes.
+except = ["_206382_", "input13922"]
+reason = "the ECO's timing repair moves _206382_ by one site and removes the input buffer input13922"
 
 # 3% of the base's 143,985 placed instances (macros in, taps and fill out),
 # run 011: 0.03 x 143,985 = 4,319.6.
+# Release 1.1 goals: cell area and workload power of the base, held on the ECO too.
+[[goal]]
+figure = "cell_area_um2"
+max = 21000
+
+[[goal]]
+figure = "power_mw"
+max = 280.0
+
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_resized + cells_moved"

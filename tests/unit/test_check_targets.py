@@ -92,15 +92,18 @@ class CheckTargets(unittest.TestCase):
         (self.dir / "pending").write_text("")
         write_def(self.dir / "good.def", GOOD_CELLS, planned_pins())
         write_log(self.dir / "good.log", GOOD_FIGURES)
+        (self.dir / "congestion.rpt").write_text("")
 
     def tearDown(self):
         self.folder.cleanup()
 
-    def run_check(self, only, layout="good.def", plan="plan.json", logs=("good.log",), pending="pending"):
+    def run_check(self, only, layout="good.def", plan="plan.json", logs=("good.log",), pending="pending",
+                  congestion="congestion.rpt"):
         command = [sys.executable, str(SCRIPT), "--only", only, "--def", str(self.dir / layout),
                    "--start-def", str(self.dir / layout),
                    "--floorplan", str(self.dir / plan), "--lef", str(self.dir / "cells.lef"),
-                   "--pending", str(self.dir / pending), "--bench-log"] + [str(self.dir / log) for log in logs]
+                   "--pending", str(self.dir / pending), "--congestion", str(self.dir / congestion),
+                   "--bench-log"] + [str(self.dir / log) for log in logs]
         run = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
         verdicts = {}
         for line in run.stdout.splitlines():
@@ -120,7 +123,7 @@ class CheckTargets(unittest.TestCase):
     def test_all_pass(self):
         verdicts, returncode, output = self.run_check("all")
         self.assertEqual(set(verdicts.values()), {"PASS"}, output)
-        self.assertEqual(len(verdicts), 7, output)
+        self.assertEqual(len(verdicts), 10, output)
         self.assertEqual(returncode, 0, output)
 
     # LAYOUT
@@ -145,6 +148,38 @@ class CheckTargets(unittest.TestCase):
         cells = ["INVx1_ASAP7_75t_R"] * 3 + ["INVx1_ASAP7_75t_SL"] * 6 + ["TAPCELL_ASAP7_75t_R"]
         write_def(self.dir / "slvt.def", cells, planned_pins())
         self.expect("slvt_share", "FAIL", 1, layout="slvt.def")
+
+    def test_slvt_over_goal(self):
+        # 5 SLVT of 22 placed cells: 22.7%, inside the specification's 25% but over the goal.
+        cells = ["INVx1_ASAP7_75t_R"] * 16 + ["INVx1_ASAP7_75t_SL"] * 5 + ["TAPCELL_ASAP7_75t_R"]
+        write_def(self.dir / "slvt.def", cells, planned_pins())
+        self.expect("slvt_goal", "FAIL", 1, layout="slvt.def")
+        self.expect("slvt_share", "PASS", 0, layout="slvt.def")
+
+    def test_instances_over_goal(self):
+        cells = ["INVx1_ASAP7_75t_R"] * 127999 + ["TAPCELL_ASAP7_75t_R"] * 10
+        write_def(self.dir / "big.def", cells, planned_pins())
+        self.expect("placed_instances_goal", "PASS", 0, layout="big.def")
+        write_def(self.dir / "bigger.def", cells + ["INVx1_ASAP7_75t_R"], planned_pins())
+        self.expect("placed_instances_goal", "FAIL", 1, layout="bigger.def")
+
+    def test_overflow(self):
+        (self.dir / "over.rpt").write_text(
+            "violation type: Horizontal congestion\n\tsrcs: net:a net:b\n"
+            "\tcomment: capacity:16 usage:22 congestion:6\n\tbbox = (1, 2) - (3, 4) on Layer -\n"
+            "violation type: Vertical congestion\n\tsrcs: net:c\n"
+            "\tcomment: capacity:13 usage:14 congestion:1\n\tbbox = (1, 2) - (3, 4) on Layer -\n")
+        output = self.expect("route_overflow", "FAIL", 1, congestion="over.rpt")
+        self.assertIn("2 gcells over capacity by 7 tracks", output)
+
+    def test_overflow_report_missing(self):
+        self.expect("route_overflow", "FAIL", 1, congestion="absent.rpt")
+
+    def test_overflow_entry_unparsed(self):
+        (self.dir / "odd.rpt").write_text("violation type: Horizontal congestion\n\tsrcs: net:a\n")
+        self.expect("route_overflow", "FAIL", 1, congestion="odd.rpt")
+        (self.dir / "stray.rpt").write_text("something else\n")
+        self.expect("route_overflow", "FAIL", 1, congestion="stray.rpt")
 
     def test_cells_not_placed(self):
         write_def(self.dir / "floorplan.def", GOOD_CELLS, planned_pins(), unplaced=5)
