@@ -13,7 +13,9 @@ endif
 
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_128x64.lef
-LAYOUT_ENV := ICE_BUILD=$(BUILD) ICE_NETLIST=$(BUILD)/1_synth.v
+# Clock gates to split by region, a trial setting of run 015 (flow/clock_gates.tcl); none by default.
+ICE_SPLIT_GATES ?=
+LAYOUT_ENV := ICE_BUILD=$(BUILD) ICE_NETLIST=$(BUILD)/1_synth.v ICE_SPLIT_GATES='$(ICE_SPLIT_GATES)'
 # SRAM clock pins lead the register mean by this much at SS (doc/floorplan.rst).
 SRAM_OFFSET_PS := 70
 
@@ -45,9 +47,9 @@ $(BUILD)/2_floorplan.sig: $(BUILD)/1_synth.v flow/floorplan.py flow/pins.py flow
         flow/macros.tcl flow/pdn.tcl flow/scan.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk FORCE
 	$(call signature,$(LAYOUT_VERSION))
 
-$(BUILD)/3_place.sig: $(BUILD)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow/settings.tcl \
+$(BUILD)/3_place.sig: $(BUILD)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow/clock_gates.tcl flow/settings.tcl \
         flow/metrics.tcl constraints/func.sdc tools/tools.mk FORCE
-	$(call signature,$(LAYOUT_VERSION))
+	$(call signature,$(LAYOUT_VERSION) $(ICE_SPLIT_GATES))
 
 $(BUILD)/4_cts.sig: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_report.tcl flow/settings.tcl \
         flow/metrics.tcl scripts/sram_tree_views.py constraints/func.sdc tools/tools.mk FORCE

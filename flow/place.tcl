@@ -56,6 +56,15 @@ foreach blockage $eco_room {
     odb::dbBlockage_destroy $blockage
 }
 
+# CLOCK GATES BY REGION
+# A trial setting (runs/015-area-power-recovery.rst): the gates that
+# ICE_SPLIT_GATES names get a copy for each part of their registers, of
+# at most 50 um across.
+if {[info exists ::env(ICE_SPLIT_GATES)] && $::env(ICE_SPLIT_GATES) ne ""} {
+    source flow/clock_gates.tcl
+    split_clock_gates $::env(ICE_SPLIT_GATES) 50
+}
+
 # SCAN CHAINS
 source flow/scan.tcl
 stitch_scan_chains 15
