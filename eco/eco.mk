@@ -4,7 +4,7 @@
 BUILD_ECO := build/ice_eco
 ECO_ENV := ICE_BUILD=$(BUILD_ECO)
 
-.PHONY: eco-final eco-gds eco-views eco-check eco-signoff pins
+.PHONY: eco-final eco-gds eco-views eco-check eco-signoff eco-picture pins
 eco-final: $(BUILD_ECO)/6_final.odb
 eco-gds: $(BUILD_ECO)/6_final.gds
 
@@ -61,6 +61,14 @@ eco-signoff: eco-views eco-check
 	    --out build/signoff/ice_eco
 	scripts/run_scan_sim.sh $(BUILD_ECO)/6_final.v $(BUILD)/scan_chains.txt build/scan/eco
 	tools/equiv.sh $(BUILD_ECO)/6_final.v $(BUILD)/1_synth/stages build/equiv_eco
+
+# PICTURE
+# The north-east corner, where the ECO moves the 67 equalized pins to the
+# north edge and buffers them, with its signal wires.
+eco-picture: $(BUILD_ECO)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_ECO)/6_final.def PICTURE_PNG=$(BUILD_ECO)/6_final_north_east.png \
+	    PICTURE_AREA="330 205 385.776 259.2" PICTURE_RESOLUTION=0.04 PICTURE_SIGNALS=1 \
+	    openroad -exit -no_init scripts/picture.tcl > $(BUILD_ECO)/logs/picture.log 2>&1
 
 # PIN ORDER
 pins: $(BUILD)/6_final.def $(BUILD_ECO)/6_final.def

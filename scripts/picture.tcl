@@ -9,8 +9,19 @@ read_def $::env(PICTURE_DEF)
 
 # Signal and supply wires hide the cells, so the picture shows cells, macros,
 # pins and the clock wires.
+# PICTURE_SIGNALS=1 draws the signal wires too, for a close view.
 set hidden {}
-foreach option {Nets/Power Nets/Ground Nets/Signal} {
+set options {Nets/Power Nets/Ground Nets/Signal}
+if {[info exists ::env(PICTURE_SIGNALS)] && $::env(PICTURE_SIGNALS)} {
+    set options {Nets/Power Nets/Ground}
+}
+foreach option $options {
     lappend hidden -display_option [list $option false]
 }
-save_image -resolution 0.25 {*}$hidden $::env(PICTURE_PNG)
+# A part of the die, {x0 y0 x1 y1} in um, can be drawn at a finer scale.
+set area {}
+if {[info exists ::env(PICTURE_AREA)]} {
+    set area [list -area $::env(PICTURE_AREA)]
+}
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution {*}$area {*}$hidden $::env(PICTURE_PNG)
