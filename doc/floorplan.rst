@@ -139,6 +139,39 @@ standing tree. Each pair of macros sits up to 84 um up its channel from the
 spine, and no tree net near it was early enough, so the pins landed 10 to
 50 ps late or spread over 60 ps.
 
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock port stands on the south edge at x = 216.7 um. Measured from it
+(Manhattan distance), the spine's registers lie up to about 390 um away, the
+south band's SRAM clock pins (on the macros' channel edges) up to about
+300 um, and the north band's up to about 450 um. On release 1.0's tree
+(``runs/015-area-power-recovery.rst``, placement estimates at SS) the earliest
+tree buffer at a given distance is reached at about 60 ps at 150 um, 120 ps
+at 250 um, 180 ps at 350 um and 250 ps at 450 um: some 0.55 ps per um of
+buffered M5 and M6 wire from the port, root included, or one stage of 30 to
+45 ps for each 70 to 80 um. Behind that come a cluster buffer (about 35 ps)
+and, for the 94% of registers behind a gate, the gate and its leaf buffer
+(about 55 ps).
+
+* Spine: 215 ps of reach to 390 um and 90 ps of gate and leaves give about
+  305 ps at the farthest gated register; a tree balanced to it has a mean
+  of about 300 ps.
+* South band: 165 ps to 300 um and 35 ps of leaf give the SRAM pins about
+  200 ps; with the 70 ps offset that asks only 270 ps of the registers.
+* North band: 250 ps to 450 um and 35 ps of leaf give the far SRAM pins
+  about 285 ps, and the offset then asks for a register mean of at least
+  about 355 ps at 70 ps, 335 ps at 50 ps and 315 ps at 30 ps.
+
+The north band therefore sets the mean, not the spine: release 1.0's
+384 ps after the tree (352 ps after routing) is within 30 ps of what its
+offset allows, and the 5% on-chip variation then takes about 30 ps from a
+path whose launch and capture part after the first two levels. A mean near the
+spine's 300 ps needs the north band's pins reached faster than the builder
+does (a trunk of its own up the spine to the band) or a smaller offset paid
+for with hold buffers on the SRAM inputs. The trials of run 015 with the
+tree builder's settings came no nearer than 362 ps (offset 30 ps).
+
 ``flow/clock_report.tcl`` reports, after the tree, the routing and the
 final stage, the late arrivals at SS and the early ones at FF for every
 register group (clock, unit, gated or free branch), with the skew inside

@@ -293,6 +293,12 @@ Key                        Input            Figure                              
 ``slvt_share``             DEF              ``*_ASAP7_75t_SL`` cells over placed cells      25%
                                             (macros in, taps and fill out)
 ``pin_plan``               DEF              signal pins off their planned edge and layer    0
+``placed_instances_goal``  DEF              placed cells (macros in, taps and fill out)     128,000 (release 1.1
+                                                                                            goal)
+``slvt_goal``              DEF              as ``slvt_share``                               20% (release 1.1
+                                                                                            goal)
+``route_overflow``         congestion       tracks over capacity in the global route's      0 (release 1.1
+                           report           congestion report; each entry must parse        goal)
 ``llr_to_write_cycles``    latency runs     worst LLR beat to soft-symbol write             section "Latency
                                                                                             bounds"
 ``read_to_output_cycles``  latency runs     worst first operand read to output register     section "Latency
@@ -389,7 +395,10 @@ it failed with 10,885 unknown samples of ``eq_last``.
 ECO checks
 ----------
 
-``make eco-check`` runs two checks of the ECO revision after its stage.
+``make eco-check`` runs three checks of the ECO revision after its stage;
+the sign-off's ``[frozen]`` section keeps logic, the clock tree, the outline,
+the ports, the layers M8, M9, V7 and V8, and the placement of every cell and
+SRAM of the base but the two cells that the ECO's timing repair changes.
 
 * Clock freeze (``scripts/check_clock_freeze.py``): every register's and
   macro's clock arrival, late and early, at SS and at FF, one corner a
@@ -410,3 +419,11 @@ ECO checks
   unit test (``tests/unit/test_check_sdc_pair.py``) shows it failing on a
   wrong ECO budget (380 ps), a missing one, a changed budget of another
   interface, a changed clock period and a line added to the base alone.
+* Power grid (``scripts/check_supply_freeze.py``): every special wire and
+  via of VDD and VSS (M1 and M2 rails, M5 straps, the M5 to M8 stacks, the
+  M8 and M9 straps) in the ECO's final DEF must equal the base's, shape for
+  shape; connections are not compared, since new cells join the supplies by
+  pattern. A missing supply net or a DEF without special nets fails. Its
+  unit test (``tests/unit/test_check_supply_freeze.py``) shows it failing on
+  a moved strap, a missing via, a widened rail, a missing net and a DEF
+  without special nets, and passing on reordered wires and added cells.

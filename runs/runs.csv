@@ -13,3 +13,9 @@ run,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,synth_cells,pla
 013-release,2,final,0.0087,0.000,0.0056,136,0,21884.7,110240,143985,24.67,0,126.9,192.9,169.2
 014-release,2,final,0.0087,0.000,0.0056,136,0,21884.7,110240,143985,24.67,0,126.9,192.9,169.2
 014-release (ECO budgets),2,eco_final,0.0099,0.000,0.0056,,0,21891.4,110240,144051,24.65,0,22.9,14.5,16.2
+015-trial baseline,2,eco,0.0087,0.000,0.0056,136,,21884.7,110240,143985,24.67,,22.9,120.0,95.4
+015-trial no placement buffering,2,eco,0.0073,0.000,0.0063,64,,21575.1,110240,139893,23.66,,37.1,82.5,49.0
+015-trial builder gate copies,2,eco,0.0089,0.000,0.0060,41,,22023.2,110240,145420,25.02,,31.3,98.7,51.0
+015-trial all wide gates split,2,eco,0.0092,0.000,0.0034,85,,20804.7,110240,132925,27.39,,25.4,120.0,23.9
+015-trial two gates split,2,eco,0.0027,0.000,0.0064,63,,20377.3,110240,128976,23.62,,26.1,91.4,60.8
+016-eco-deck-draws,2,eco_final,0.0099,0.000,0.0056,,0,21891.4,110240,144051,24.65,0,22.9,14.5,16.2
