@@ -4,7 +4,8 @@ ICE design review
 The plan was reviewed before design work by readers who had no part in it and
 worked only from the requirements and the plan. Each fault below was shown
 with a concrete failing case. A second round of cases came later, also from
-reading the plan; those rows start with S. The table keeps each fault, the fix
+reading the plan; those rows start with S. Rows that start with L come from
+the layouts of release 1.0 and changed the RTL. The table keeps each fault, the fix
 that the specification now carries, and the test or run that covers it.
 Where a cover has not run yet, the last column says so.
 
@@ -156,3 +157,16 @@ Where a cover has not run yet, the last column says so.
      - Y and X are read once, in the cycle of the tone's first H read, and
        the bound is measured from the earliest operand read.
      - Equalizer assertion on every tone in every bench run.
+   * - L1
+     - The 30 configuration registers of ``ice_seq`` (NSS, modulation,
+       coefficient set, noise variance, enable) had a clock gate of their
+       own. They are read all over the die, so the tree put the gate's clock
+       pin about 110 ps ahead of theirs, and its enable, which the core reset
+       joins, missed setup by 74 ps before repair; setup repair after the
+       tree then added 16,012 buffers (runs 011 and 015).
+     - minor
+     - The registers load with an enable on the free clock, in the same
+       cycles as before (a request taken, or the core reset). The bench
+       passes unchanged, and the final netlist proves equal to the new RTL.
+     - Nine bench runs; equivalence of the final netlist to the RTL; run
+       015's layout (no buffer in that repair, 128,997 placed cells).

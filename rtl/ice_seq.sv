@@ -105,7 +105,6 @@ module ice_seq (
   logic [15:0] cfg_noise_var;
   logic        cfg_armed;
   logic        cfg_take;
-  logic        cfg_clk;
 
   assign cfg_take = cfg_armed && cfg_req_sync && !cfg_ack;
 
@@ -125,21 +124,19 @@ module ice_seq (
     end
   end
 
-  ice_icg u_cfg_icg (
-    .clk(clk),
-    .enable(cfg_take || !rst_core_n),
-    .test_enable(test_enable),
-    .gated_clk(cfg_clk)
-  );
-
-  always_ff @(posedge cfg_clk) begin
+  // The 30 configuration registers load with an enable on the free clock.
+  // They are read all over the die, so a clock gate of their own had its
+  // clock pin far ahead of theirs in the tree, and its enable (which the core
+  // reset joins) missed setup by 74 ps before repair in release 1.0
+  // (runs/015-area-power-recovery.rst).
+  always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       cfg_enable <= 1'b0;
       cfg_nss <= 3'd1;
       cfg_mod <= 3'd0;
       cfg_coef_set <= '0;
       cfg_noise_var <= '0;
-    end else begin
+    end else if (cfg_take) begin
       cfg_enable <= p_cfg_word[29];
       cfg_nss <= p_cfg_word[28:26];
       cfg_mod <= p_cfg_word[25:23];
