@@ -16,6 +16,9 @@ CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a
 # Clock gates to split by region, a trial setting of run 015 (flow/clock_gates.tcl); none by default.
 ICE_SPLIT_GATES ?=
 LAYOUT_ENV := ICE_BUILD=$(BUILD) ICE_NETLIST=$(BUILD)/1_synth.v ICE_SPLIT_GATES='$(ICE_SPLIT_GATES)'
+# The core was sized at 66% utilization from the netlist of the RTL freeze
+# (run 007) and is kept since, so that later RTL changes leave the outline.
+CORE_UM := 381.456 254.88
 # SRAM clock pins lead the register mean by this much at SS (doc/floorplan.rst).
 SRAM_OFFSET_PS := 70
 
@@ -45,7 +48,7 @@ $(BUILD)/1_synth.sig: $(SOURCES) constraints/func.sdc tools/synth.tcl tools/tool
 
 $(BUILD)/2_floorplan.sig: $(BUILD)/1_synth.v flow/floorplan.py flow/pins.py flow/floorplan.tcl \
         flow/macros.tcl flow/pdn.tcl flow/scan.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk FORCE
-	$(call signature,$(LAYOUT_VERSION))
+	$(call signature,$(LAYOUT_VERSION) $(CORE_UM))
 
 $(BUILD)/3_place.sig: $(BUILD)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow/clock_gates.tcl flow/settings.tcl \
         flow/metrics.tcl constraints/func.sdc tools/tools.mk FORCE
@@ -76,7 +79,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sig
 	$(call synthesize,$@,$(BUILD)/1_synth,constraints/func.sdc,$(SOURCES)) > $(BUILD)/logs/1_synth.log 2>&1
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sig
-	$(PYTHON) flow/floorplan.py --netlist $(BUILD)/1_synth.v --lef $(CELL_LEFS) \
+	$(PYTHON) flow/floorplan.py --netlist $(BUILD)/1_synth.v --lef $(CELL_LEFS) --core $(CORE_UM) \
 	    --json $(BUILD)/2_floorplan.json --tcl $(BUILD)/2_floorplan_size.tcl > $(BUILD)/logs/2_floorplan.log
 	$(PYTHON) flow/pins.py --netlist $(BUILD)/1_synth.v --floorplan $(BUILD)/2_floorplan.json \
 	    --tcl $(BUILD)/2_pins.tcl >> $(BUILD)/logs/2_floorplan.log

@@ -73,6 +73,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True)
+    parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="a core frozen in um; the utilization is then only reported")
     args = parser.parse_args()
 
     sizes, blocks = lef_sizes(args.lef)
@@ -99,6 +101,10 @@ def main():
         band = PAIRS_PER_BAND * 2 * SRAM_WIDTH
         width = max(core_area / height, band + PAIRS_PER_BAND * MIN_CHANNEL)
         width = math.ceil(round(width / WIDTH_STEP, 6)) * WIDTH_STEP
+        channel = (width - band) / PAIRS_PER_BAND
+    if args.core:
+        width, height = args.core
+        taps = tap_area(width, height, tap_size)
         channel = (width - band) / PAIRS_PER_BAND
 
     figures = {
