@@ -29,6 +29,42 @@ runs 013 and 014 rebuilt both from the sources on clean checkouts with the
 same layouts; run 014 signed off both at the release bars
 (``runs/014-release.rst``).
 
+Release 1.1 (in work)
+---------------------
+
+The head of ``main`` builds release 1.1's candidate: the same ports, outline,
+pin order and budgets, with the configuration registers on an enable
+(``runs/015-area-power-recovery.rst``). Its figures are recorded (run 017)
+but it is not released; the sections below keep release 1.0's figures, and
+these are the ones that differ, from the flow's final databases of run 017
+(SS late, FF early; slack at each revision's own budgets, setup at SS):
+
+=====================================  ==============  ==============
+Figure (run 017, flow)                 Release 1.0     1.1 candidate
+=====================================  ==============  ==============
+``clk`` registers, mean, SS            351.6 ps        395.0 ps
+``clk`` registers, range, SS           331.4 to 370.3  377.6 to 409.6
+``clk`` registers, mean, FF            190.6 ps        216.8 ps
+``pclk`` registers, mean, SS           231.9 ps        225.7 ps
+SRAM pins ahead of the ``clk`` mean,   57.3 to 82.8    52.3 to 84.1
+SS
+SRAM pins ahead of the ``clk`` mean,   23.8 to 40.1    28.1 to 45.4
+FF
+base: LLR inputs, setup                +125.3 ps       +108.3 ps
+base: ``llr_ready``, setup             +176.1 ps       +154.7 ps
+base: equalized outputs, setup         +193.9 ps       +188.2 ps
+base: ``eq_ready``, setup              +167.6 ps       +129.9 ps
+ECO: LLR inputs, setup / hold          +21.3 / +22.9   +11.2 / +18.2
+ECO: ``llr_ready``, setup / hold       +72.1 / +76.1   +50.7 / +94.3
+ECO: equalized outputs, setup / hold   +15.5 / +47.9   +13.3 / +51.6
+ECO: ``eq_ready``, setup / hold        +14.6 / +58.4   +11.5 / +47.4
+=====================================  ==============  ==============
+
+The ``clk`` mean is 43 ps later than release 1.0's, so a top level balanced
+to 1.0 must move its registers that face the block by that much to keep the
+port budgets, which count from the mean. The base's port hold figures of
+1.1 were not taken.
+
 Ports and budgets
 -----------------
 

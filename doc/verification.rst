@@ -184,7 +184,23 @@ bench, which catches 29 of 30 and 15 of 20 and meets both bars as well;
 release runs 013 and 014 read exactly that on both revisions, with survivors 19, 90,
 98, 102, 106 and 112.
 
-Four mutants survive. We read the RTL around each and found no port-visible
+The configuration enable of release 1.1 (review row L1) changes the RTL, and
+so the draw. The same function checks on commit ``11e1ce3``
+(``signoff run signoff/ice.toml --only lock,design,bench,mutants,coverage``)
+catch 29 of 30 mutants over all modules and 14 of 20 in control logic with
+the design's own bench: 96.7% and 70.0%, the second exactly at its bar. The
+control survivors it prints are 90, 92, 97, 99 and 106. Survivor 99 inverts
+``cfg_take`` as the configuration registers' load enable, so they reload the
+held APB word in every cycle without a request; the bench never changes the
+configuration word without a request, so no run sees it. A test that writes
+a new word and checks that the old one stays in force until the request is
+taken would catch it; the bench and its cases are locked for release 1.1, so
+it stays a listed weakness. Survivors 92 (``u_mapper.switching`` stuck at 0
+before ``stream <= '0``) and 97 (``!fill_open`` stuck at 0 in the
+sequencer's fill start, the twin of 98 below) were read but not analysed to
+the end.
+
+Four mutants of release 1.0's draw survive. We read the RTL around each and found no port-visible
 change, so no test at the ports can catch them. They stay listed here.
 
 ===  ==========================================  ====================================================

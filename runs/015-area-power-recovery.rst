@@ -36,6 +36,9 @@ all wide gates split    every gate whose registers      4,202 / 513       451.6 
 two gates split         u_smoother.u_upd_gate and       0 / 0             394.3       128,976   20,377.3   23.62   +2.7    63
                         u_seq.u_cfg_icg only (38
                         copies)
+configuration enable    the 30 configuration registers  0 / 0             431.9       128,997   20,117.7   19.15   +4.3    179
+(RTL, commit            load with an enable; no gate
+``11e1ce3``)            split
 ======================  ==============================  ================  ==========  ========  =========  ======  ======  =========
 
 Cause 1: clock gates whose clock pins sit early
@@ -78,12 +81,35 @@ from 16,012 to 4,202 but raised the register mean to 451.6 ps and SLVT to
 The tree builder's own gate copies (``-clone_clock_gates``) made 1,018
 copies of the mid-sized gates and none of these two, and changed nothing.
 
+The fix kept (commit ``11e1ce3``, review row L1): the 30 registers of
+``u_seq.u_cfg_icg`` load with an enable on the free clock, in the same
+cycles as before, and the gate is gone. No gate is split, so the netlist is
+the new RTL's own and proves equal to it in 54 s. The core stays at the
+frozen outline (``flow/floorplan.py --core``; without it the new netlist
+gave a core 1.08 um narrower). The tree stage's worst miss before repair is
+-56.1 ps (hold repair first), the setup repair after the tree inserts no
+buffer and sizes 387 cells (225 threshold swaps), and after the timing ECO
+the layout places 128,997 cells with 20,117.7 um2 and 19.15% SLVT, +4.3 ps
+of setup slack and +6.1 ps of hold in the flow, 179 tracks of overflow. The
+final stage then times the worst path, ``u_equalizer.m_3[0][3]`` to
+``beat_data[12]``, at -5.2 ps after fill and extraction, where the ECO
+stage's own extraction read +4.3 ps on another path; sign-off judges it.
+Synthesis of the new RTL gives 108,646 cells (110,240 for release 1.0) and
+more SLVT after placement (18.8% against 14.5%), so part of the change in
+SLVT comes with the new netlist rather than with the tree. Splitting only
+``u_smoother.u_upd_gate`` (29 copies) left the configuration gate's miss at
+-99.2 ps and the 15,358 buffers; splitting only the configuration gate
+(9 copies) gave 130,824 cells and 22.23% SLVT with no buffering, which
+points at that gate alone as the cause of the buffering step.
+
 Equivalence: the project's equivalence job, as set for release 1.0, proves
 1.0's final netlist in about four minutes but ended INCONCLUSIVE after its
 1,200 s budget on both netlists with copied gates (5,780 and 14,012
 registers without a partner). Its checker pairs registers under copies of a
 clock gate only when told to (``cloned_gates``, see ``tools/README.rst``);
-the result with that setting is under Equivalence below.
+with ``cloned_gates: allow`` the two-gate split still ended INCONCLUSIVE
+(5,126 registers without a partner), so splitting stays a trial setting and
+the fix went into the RTL.
 
 Cause 2: buffering in timing-driven global placement
 ----------------------------------------------------
@@ -148,9 +174,10 @@ repair the failing paths alone           14.21        -21.5     misses
 =======================================  ===========  ========  ===========
 
 Without SLVT swaps the repair cannot close the 50 to 60 ps that the tree
-costs (it takes itself back); with them it uses SLVT everywhere. The goal of
-20% is not met by any attempt, and stays in ``signoff/pending`` with
-release 1.0's 24.67% until the tree costs less.
+costs (it takes itself back); with them it uses SLVT everywhere. None of
+these attempts met 20% with timing met. The configuration enable did: with
+no buffering step and few swaps after the tree, the layout ends at 19.15%
+(placement 18.78%), and the goal passes in the flow.
 
 Cause 5: global route overflow
 ------------------------------
@@ -162,15 +189,35 @@ leaf clock nets of the 32 output FIFO entries' gates
 (``u_out.g_entry[*].u_icg``, 68 registers each, all over the same box), and
 smaller groups beside the coefficient SRAMs in the spine (x 280 to 310 um,
 y 80 to 100 um and 150 to 170 um) and in the north band's pin channels
-(x 80 to 140 um, y 240 um). Soft blockages at 50% during global placement
-over all sixteen pin channels and over the spine above and below the
-coefficient SRAMs took the overflow of the split build from 39 to 18 edges.
+(x 80 to 140 um, y 240 um). Attempts to remove it at placement, none kept:
+
+=====================================================  =================  ==========================
+Attempt                                                Overflow (tracks)  Cost
+=====================================================  =================  ==========================
+soft blockages at 50% over all 16 pin channels and     39 to 18           -98.9 ps before the tree's
+beside the coefficient SRAMs (offset-50 split build)                      repair, SLVT 25.92%
+padding of one site on each side of the 2,080 output   63 to 31           the tree's repair took a
+FIFO registers, and the coefficient blockages                             buffering step: 142,940
+(two-gate split)                                                          cells
+blockages beside the coefficient SRAMs alone at 50%    179 to 2,980 at    -49.2 ps after the tree
+(configuration enable)                                 the first route
+the same at 30%                                        179 to 152         buffering step: 142,761
+                                                                          cells
+=====================================================  =================  ==========================
+
+With the configuration enable the overflow grows to 179 tracks, 150 of them
+at x 260 to 300 um and y 140 to 180 um: the horizontal wires of the spine's
+east half pass through the 19.7 um between the upper coefficient SRAM and
+the north band, and the 17.7 um below the lower one. Moving the coefficient
+SRAMs out of the spine's middle is a floorplan change that was not tried. The
+goal stays in ``signoff/pending`` with 179 tracks; detailed routing clears
+the overflow (no router violation in the final stage).
 
 Not done
 --------
 
-* No trial was signed off: power, sign-off setup and hold are not known for
-  any of them.
+* No trial was signed off. The layout with the configuration enable is the
+  one taken to sign-off (runs 017 and 018 record it).
 * Each trial is one build at one seed; the repair after the tree swings by
   thousands of cells on small changes (run 009), so single differences under
   about 4,000 cells or 1% of SLVT are within that swing.
