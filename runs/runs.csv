@@ -19,3 +19,6 @@ run,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,synth_cells,pla
 015-trial all wide gates split,2,eco,0.0092,0.000,0.0034,85,,20804.7,110240,132925,27.39,,25.4,120.0,23.9
 015-trial two gates split,2,eco,0.0027,0.000,0.0064,63,,20377.3,110240,128976,23.62,,26.1,91.4,60.8
 016-eco-deck-draws,2,eco_final,0.0099,0.000,0.0056,,0,21891.4,110240,144051,24.65,0,22.9,14.5,16.2
+015-configuration-enable,2,final,-0.0052,-0.051,0.0061,179,0,20117.7,108646,128997,19.15,,108.3,188.2,129.9
+017-record,2,final,-0.0052,-0.051,0.0061,179,0,20117.7,108646,128997,19.15,0,108.3,188.2,129.9
+017-record (ECO budgets),2,eco_final,0.0099,0.000,0.0061,,0,20123.3,108646,129063,19.15,0,11.2,13.3,11.5

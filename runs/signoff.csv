@@ -1,34 +1,34 @@
 name,figure,value
 ice,bench_iteration_cycles,15914
 ice,bench_lanes,2
-ice,cell_area_um2,21884.7
+ice,cell_area_um2,20117.7
 ice,core_area_um2,97225.5
 ice,die_area_um2,99993.1
 ice,excepted_endpoints,992
 ice,exceptions,16
-ice,hold_slack_ns,0.003565
+ice,hold_slack_ns,0.006043
 ice,lane_iteration_cycles,31828
 ice,max_delays_ns,0.74
 ice,period_ns,0.74
-ice,power_mw,283.095
-ice,setup_slack_ns,0.016682
-ice,synth_cells,110240
-ice,timed_endpoints,104891
-ice,wire_length_um,1.19165e+06
+ice,power_mw,281.933
+ice,setup_slack_ns,0.010423
+ice,synth_cells,108646
+ice,timed_endpoints,104889
+ice,wire_length_um,1.16367e+06
 ice_eco,bench_iteration_cycles,15914
 ice_eco,bench_lanes,2
-ice_eco,cell_area_um2,21891.4
+ice_eco,cell_area_um2,20123.3
 ice_eco,core_area_um2,97225.5
 ice_eco,die_area_um2,99993.1
-ice_eco,eco_changed_cells,71
+ice_eco,eco_changed_cells,157
 ice_eco,excepted_endpoints,992
 ice_eco,exceptions,16
-ice_eco,hold_slack_ns,0.003564
+ice_eco,hold_slack_ns,0.006043
 ice_eco,lane_iteration_cycles,31828
 ice_eco,max_delays_ns,0.74
 ice_eco,period_ns,0.74
-ice_eco,power_mw,283.103
-ice_eco,setup_slack_ns,0.016681
-ice_eco,synth_cells,110240
-ice_eco,timed_endpoints,104891
-ice_eco,wire_length_um,1.19878e+06
+ice_eco,power_mw,281.942
+ice_eco,setup_slack_ns,0.007048
+ice_eco,synth_cells,108646
+ice_eco,timed_endpoints,104889
+ice_eco,wire_length_um,1.1708e+06
