@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had no part in it and
 worked only from the requirements and the plan. Each fault below was shown
 with a concrete failing case. A second round of cases came later, also from
 reading the plan; those rows start with S. Rows that start with L come from
-the layouts of release 1.0 and changed the RTL. The table keeps each fault, the fix
+the layouts of releases 1.0 and 1.1 and changed the RTL. The table keeps each fault, the fix
 that the specification now carries, and the test or run that covers it.
 Where a cover has not run yet, the last column says so.
 
@@ -170,3 +170,19 @@ Where a cover has not run yet, the last column says so.
        passes unchanged, and the final netlist proves equal to the new RTL.
      - Nine bench runs; equivalence of the final netlist to the RTL; run
        015's layout (no buffer in that repair, 128,997 placed cells).
+   * - L2
+     - The 34 SRAMs took a clock edge in every cycle, while the workload
+       enables each on under 0.01% (coefficients) to 3.1% (H banks) of its
+       cycles. The kit's SRAM views charge 1.345 pJ for each clock edge,
+       3.64 mW a macro and 123.6 mW in all, beside the 3.5 mW a macro that
+       the specification counts, so the block drew 281.9 mW against release
+       1.1's goal of 280.0 (run 017).
+     - serious
+     - Each SRAM wrapper passes the clock to its macro through a clock gate
+       of its own, enabled by the macro's chip enable, with the test enable
+       of every other gate. The macro acts on an edge only with the chip
+       enable high, so it sees the same edges that it acted on before. The
+       tree builder balances the gates with the SRAM pins' early offset.
+     - Nine bench runs with the clock gate checker on the 34 new gates;
+       equivalence of the final netlist to the RTL; run 018's power on the
+       workload.

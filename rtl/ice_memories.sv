@@ -305,312 +305,346 @@ module ice_memories (
 
   // RECEIVED-TONE MACROS
   ice_sram_256x128 y_bank0_buf0 (
-    .clk  (clk),
-    .ce   (y_ram_ce[0][0]),
-    .we   (y_ram_we[0][0]),
-    .addr (y_ram_addr[0][0]),
-    .wdata(y_ram_wdata[0][0]),
-    .rdata(y_ram_rdata[0][0])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (y_ram_ce[0][0]),
+    .we         (y_ram_we[0][0]),
+    .addr       (y_ram_addr[0][0]),
+    .wdata      (y_ram_wdata[0][0]),
+    .rdata      (y_ram_rdata[0][0])
   );
 
   ice_sram_256x128 y_bank0_buf1 (
-    .clk  (clk),
-    .ce   (y_ram_ce[0][1]),
-    .we   (y_ram_we[0][1]),
-    .addr (y_ram_addr[0][1]),
-    .wdata(y_ram_wdata[0][1]),
-    .rdata(y_ram_rdata[0][1])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (y_ram_ce[0][1]),
+    .we         (y_ram_we[0][1]),
+    .addr       (y_ram_addr[0][1]),
+    .wdata      (y_ram_wdata[0][1]),
+    .rdata      (y_ram_rdata[0][1])
   );
 
   ice_sram_256x128 y_bank1_buf0 (
-    .clk  (clk),
-    .ce   (y_ram_ce[1][0]),
-    .we   (y_ram_we[1][0]),
-    .addr (y_ram_addr[1][0]),
-    .wdata(y_ram_wdata[1][0]),
-    .rdata(y_ram_rdata[1][0])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (y_ram_ce[1][0]),
+    .we         (y_ram_we[1][0]),
+    .addr       (y_ram_addr[1][0]),
+    .wdata      (y_ram_wdata[1][0]),
+    .rdata      (y_ram_rdata[1][0])
   );
 
   ice_sram_256x128 y_bank1_buf1 (
-    .clk  (clk),
-    .ce   (y_ram_ce[1][1]),
-    .we   (y_ram_we[1][1]),
-    .addr (y_ram_addr[1][1]),
-    .wdata(y_ram_wdata[1][1]),
-    .rdata(y_ram_rdata[1][1])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (y_ram_ce[1][1]),
+    .we         (y_ram_we[1][1]),
+    .addr       (y_ram_addr[1][1]),
+    .wdata      (y_ram_wdata[1][1]),
+    .rdata      (y_ram_rdata[1][1])
   );
 
   ice_sram_256x128 y_bank2_buf0 (
-    .clk  (clk),
-    .ce   (y_ram_ce[2][0]),
-    .we   (y_ram_we[2][0]),
-    .addr (y_ram_addr[2][0]),
-    .wdata(y_ram_wdata[2][0]),
-    .rdata(y_ram_rdata[2][0])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (y_ram_ce[2][0]),
+    .we         (y_ram_we[2][0]),
+    .addr       (y_ram_addr[2][0]),
+    .wdata      (y_ram_wdata[2][0]),
+    .rdata      (y_ram_rdata[2][0])
   );
 
   ice_sram_256x128 y_bank2_buf1 (
-    .clk  (clk),
-    .ce   (y_ram_ce[2][1]),
-    .we   (y_ram_we[2][1]),
-    .addr (y_ram_addr[2][1]),
-    .wdata(y_ram_wdata[2][1]),
-    .rdata(y_ram_rdata[2][1])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (y_ram_ce[2][1]),
+    .we         (y_ram_we[2][1]),
+    .addr       (y_ram_addr[2][1]),
+    .wdata      (y_ram_wdata[2][1]),
+    .rdata      (y_ram_rdata[2][1])
   );
 
   ice_sram_256x128 y_bank3_buf0 (
-    .clk  (clk),
-    .ce   (y_ram_ce[3][0]),
-    .we   (y_ram_we[3][0]),
-    .addr (y_ram_addr[3][0]),
-    .wdata(y_ram_wdata[3][0]),
-    .rdata(y_ram_rdata[3][0])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (y_ram_ce[3][0]),
+    .we         (y_ram_we[3][0]),
+    .addr       (y_ram_addr[3][0]),
+    .wdata      (y_ram_wdata[3][0]),
+    .rdata      (y_ram_rdata[3][0])
   );
 
   ice_sram_256x128 y_bank3_buf1 (
-    .clk  (clk),
-    .ce   (y_ram_ce[3][1]),
-    .we   (y_ram_we[3][1]),
-    .addr (y_ram_addr[3][1]),
-    .wdata(y_ram_wdata[3][1]),
-    .rdata(y_ram_rdata[3][1])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (y_ram_ce[3][1]),
+    .we         (y_ram_we[3][1]),
+    .addr       (y_ram_addr[3][1]),
+    .wdata      (y_ram_wdata[3][1]),
+    .rdata      (y_ram_rdata[3][1])
   );
 
   // SOFT-SYMBOL MACROS
   ice_sram_256x128 x_bank0_buf0 (
-    .clk  (clk),
-    .ce   (x_ram_ce[0][0]),
-    .we   (x_ram_we[0][0]),
-    .addr (x_ram_addr[0][0]),
-    .wdata(x_ram_wdata[0][0]),
-    .rdata(x_ram_rdata[0][0])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (x_ram_ce[0][0]),
+    .we         (x_ram_we[0][0]),
+    .addr       (x_ram_addr[0][0]),
+    .wdata      (x_ram_wdata[0][0]),
+    .rdata      (x_ram_rdata[0][0])
   );
 
   ice_sram_256x128 x_bank0_buf1 (
-    .clk  (clk),
-    .ce   (x_ram_ce[0][1]),
-    .we   (x_ram_we[0][1]),
-    .addr (x_ram_addr[0][1]),
-    .wdata(x_ram_wdata[0][1]),
-    .rdata(x_ram_rdata[0][1])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (x_ram_ce[0][1]),
+    .we         (x_ram_we[0][1]),
+    .addr       (x_ram_addr[0][1]),
+    .wdata      (x_ram_wdata[0][1]),
+    .rdata      (x_ram_rdata[0][1])
   );
 
   ice_sram_256x128 x_bank1_buf0 (
-    .clk  (clk),
-    .ce   (x_ram_ce[1][0]),
-    .we   (x_ram_we[1][0]),
-    .addr (x_ram_addr[1][0]),
-    .wdata(x_ram_wdata[1][0]),
-    .rdata(x_ram_rdata[1][0])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (x_ram_ce[1][0]),
+    .we         (x_ram_we[1][0]),
+    .addr       (x_ram_addr[1][0]),
+    .wdata      (x_ram_wdata[1][0]),
+    .rdata      (x_ram_rdata[1][0])
   );
 
   ice_sram_256x128 x_bank1_buf1 (
-    .clk  (clk),
-    .ce   (x_ram_ce[1][1]),
-    .we   (x_ram_we[1][1]),
-    .addr (x_ram_addr[1][1]),
-    .wdata(x_ram_wdata[1][1]),
-    .rdata(x_ram_rdata[1][1])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (x_ram_ce[1][1]),
+    .we         (x_ram_we[1][1]),
+    .addr       (x_ram_addr[1][1]),
+    .wdata      (x_ram_wdata[1][1]),
+    .rdata      (x_ram_rdata[1][1])
   );
 
   ice_sram_256x128 x_bank2_buf0 (
-    .clk  (clk),
-    .ce   (x_ram_ce[2][0]),
-    .we   (x_ram_we[2][0]),
-    .addr (x_ram_addr[2][0]),
-    .wdata(x_ram_wdata[2][0]),
-    .rdata(x_ram_rdata[2][0])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (x_ram_ce[2][0]),
+    .we         (x_ram_we[2][0]),
+    .addr       (x_ram_addr[2][0]),
+    .wdata      (x_ram_wdata[2][0]),
+    .rdata      (x_ram_rdata[2][0])
   );
 
   ice_sram_256x128 x_bank2_buf1 (
-    .clk  (clk),
-    .ce   (x_ram_ce[2][1]),
-    .we   (x_ram_we[2][1]),
-    .addr (x_ram_addr[2][1]),
-    .wdata(x_ram_wdata[2][1]),
-    .rdata(x_ram_rdata[2][1])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (x_ram_ce[2][1]),
+    .we         (x_ram_we[2][1]),
+    .addr       (x_ram_addr[2][1]),
+    .wdata      (x_ram_wdata[2][1]),
+    .rdata      (x_ram_rdata[2][1])
   );
 
   ice_sram_256x128 x_bank3_buf0 (
-    .clk  (clk),
-    .ce   (x_ram_ce[3][0]),
-    .we   (x_ram_we[3][0]),
-    .addr (x_ram_addr[3][0]),
-    .wdata(x_ram_wdata[3][0]),
-    .rdata(x_ram_rdata[3][0])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (x_ram_ce[3][0]),
+    .we         (x_ram_we[3][0]),
+    .addr       (x_ram_addr[3][0]),
+    .wdata      (x_ram_wdata[3][0]),
+    .rdata      (x_ram_rdata[3][0])
   );
 
   ice_sram_256x128 x_bank3_buf1 (
-    .clk  (clk),
-    .ce   (x_ram_ce[3][1]),
-    .we   (x_ram_we[3][1]),
-    .addr (x_ram_addr[3][1]),
-    .wdata(x_ram_wdata[3][1]),
-    .rdata(x_ram_rdata[3][1])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (x_ram_ce[3][1]),
+    .we         (x_ram_we[3][1]),
+    .addr       (x_ram_addr[3][1]),
+    .wdata      (x_ram_wdata[3][1]),
+    .rdata      (x_ram_rdata[3][1])
   );
 
   // CHANNEL-ESTIMATE MACROS
   ice_sram_256x128 h_bank0 (
-    .clk  (clk),
-    .ce   (h_ram_ce[0][0]),
-    .we   (h_ram_we[0][0]),
-    .addr (h_ram_addr[0][0]),
-    .wdata(h_ram_wdata[0][0]),
-    .rdata(h_ram_rdata[0][0])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (h_ram_ce[0][0]),
+    .we         (h_ram_we[0][0]),
+    .addr       (h_ram_addr[0][0]),
+    .wdata      (h_ram_wdata[0][0]),
+    .rdata      (h_ram_rdata[0][0])
   );
 
   ice_sram_256x128 h_bank1 (
-    .clk  (clk),
-    .ce   (h_ram_ce[1][0]),
-    .we   (h_ram_we[1][0]),
-    .addr (h_ram_addr[1][0]),
-    .wdata(h_ram_wdata[1][0]),
-    .rdata(h_ram_rdata[1][0])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (h_ram_ce[1][0]),
+    .we         (h_ram_we[1][0]),
+    .addr       (h_ram_addr[1][0]),
+    .wdata      (h_ram_wdata[1][0]),
+    .rdata      (h_ram_rdata[1][0])
   );
 
   ice_sram_256x128 h_bank2 (
-    .clk  (clk),
-    .ce   (h_ram_ce[2][0]),
-    .we   (h_ram_we[2][0]),
-    .addr (h_ram_addr[2][0]),
-    .wdata(h_ram_wdata[2][0]),
-    .rdata(h_ram_rdata[2][0])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (h_ram_ce[2][0]),
+    .we         (h_ram_we[2][0]),
+    .addr       (h_ram_addr[2][0]),
+    .wdata      (h_ram_wdata[2][0]),
+    .rdata      (h_ram_rdata[2][0])
   );
 
   ice_sram_256x128 h_bank3 (
-    .clk  (clk),
-    .ce   (h_ram_ce[3][0]),
-    .we   (h_ram_we[3][0]),
-    .addr (h_ram_addr[3][0]),
-    .wdata(h_ram_wdata[3][0]),
-    .rdata(h_ram_rdata[3][0])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (h_ram_ce[3][0]),
+    .we         (h_ram_we[3][0]),
+    .addr       (h_ram_addr[3][0]),
+    .wdata      (h_ram_wdata[3][0]),
+    .rdata      (h_ram_rdata[3][0])
   );
 
   ice_sram_256x128 h_bank4 (
-    .clk  (clk),
-    .ce   (h_ram_ce[4][0]),
-    .we   (h_ram_we[4][0]),
-    .addr (h_ram_addr[4][0]),
-    .wdata(h_ram_wdata[4][0]),
-    .rdata(h_ram_rdata[4][0])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (h_ram_ce[4][0]),
+    .we         (h_ram_we[4][0]),
+    .addr       (h_ram_addr[4][0]),
+    .wdata      (h_ram_wdata[4][0]),
+    .rdata      (h_ram_rdata[4][0])
   );
 
   ice_sram_256x128 h_bank5 (
-    .clk  (clk),
-    .ce   (h_ram_ce[5][0]),
-    .we   (h_ram_we[5][0]),
-    .addr (h_ram_addr[5][0]),
-    .wdata(h_ram_wdata[5][0]),
-    .rdata(h_ram_rdata[5][0])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (h_ram_ce[5][0]),
+    .we         (h_ram_we[5][0]),
+    .addr       (h_ram_addr[5][0]),
+    .wdata      (h_ram_wdata[5][0]),
+    .rdata      (h_ram_rdata[5][0])
   );
 
   ice_sram_256x128 h_bank6 (
-    .clk  (clk),
-    .ce   (h_ram_ce[6][0]),
-    .we   (h_ram_we[6][0]),
-    .addr (h_ram_addr[6][0]),
-    .wdata(h_ram_wdata[6][0]),
-    .rdata(h_ram_rdata[6][0])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (h_ram_ce[6][0]),
+    .we         (h_ram_we[6][0]),
+    .addr       (h_ram_addr[6][0]),
+    .wdata      (h_ram_wdata[6][0]),
+    .rdata      (h_ram_rdata[6][0])
   );
 
   ice_sram_256x128 h_bank7 (
-    .clk  (clk),
-    .ce   (h_ram_ce[7][0]),
-    .we   (h_ram_we[7][0]),
-    .addr (h_ram_addr[7][0]),
-    .wdata(h_ram_wdata[7][0]),
-    .rdata(h_ram_rdata[7][0])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (h_ram_ce[7][0]),
+    .we         (h_ram_we[7][0]),
+    .addr       (h_ram_addr[7][0]),
+    .wdata      (h_ram_wdata[7][0]),
+    .rdata      (h_ram_rdata[7][0])
   );
 
   ice_sram_256x128 h_bank8 (
-    .clk  (clk),
-    .ce   (h_ram_ce[0][1]),
-    .we   (h_ram_we[0][1]),
-    .addr (h_ram_addr[0][1]),
-    .wdata(h_ram_wdata[0][1]),
-    .rdata(h_ram_rdata[0][1])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (h_ram_ce[0][1]),
+    .we         (h_ram_we[0][1]),
+    .addr       (h_ram_addr[0][1]),
+    .wdata      (h_ram_wdata[0][1]),
+    .rdata      (h_ram_rdata[0][1])
   );
 
   ice_sram_256x128 h_bank9 (
-    .clk  (clk),
-    .ce   (h_ram_ce[1][1]),
-    .we   (h_ram_we[1][1]),
-    .addr (h_ram_addr[1][1]),
-    .wdata(h_ram_wdata[1][1]),
-    .rdata(h_ram_rdata[1][1])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (h_ram_ce[1][1]),
+    .we         (h_ram_we[1][1]),
+    .addr       (h_ram_addr[1][1]),
+    .wdata      (h_ram_wdata[1][1]),
+    .rdata      (h_ram_rdata[1][1])
   );
 
   ice_sram_256x128 h_bank10 (
-    .clk  (clk),
-    .ce   (h_ram_ce[2][1]),
-    .we   (h_ram_we[2][1]),
-    .addr (h_ram_addr[2][1]),
-    .wdata(h_ram_wdata[2][1]),
-    .rdata(h_ram_rdata[2][1])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (h_ram_ce[2][1]),
+    .we         (h_ram_we[2][1]),
+    .addr       (h_ram_addr[2][1]),
+    .wdata      (h_ram_wdata[2][1]),
+    .rdata      (h_ram_rdata[2][1])
   );
 
   ice_sram_256x128 h_bank11 (
-    .clk  (clk),
-    .ce   (h_ram_ce[3][1]),
-    .we   (h_ram_we[3][1]),
-    .addr (h_ram_addr[3][1]),
-    .wdata(h_ram_wdata[3][1]),
-    .rdata(h_ram_rdata[3][1])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (h_ram_ce[3][1]),
+    .we         (h_ram_we[3][1]),
+    .addr       (h_ram_addr[3][1]),
+    .wdata      (h_ram_wdata[3][1]),
+    .rdata      (h_ram_rdata[3][1])
   );
 
   ice_sram_256x128 h_bank12 (
-    .clk  (clk),
-    .ce   (h_ram_ce[4][1]),
-    .we   (h_ram_we[4][1]),
-    .addr (h_ram_addr[4][1]),
-    .wdata(h_ram_wdata[4][1]),
-    .rdata(h_ram_rdata[4][1])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (h_ram_ce[4][1]),
+    .we         (h_ram_we[4][1]),
+    .addr       (h_ram_addr[4][1]),
+    .wdata      (h_ram_wdata[4][1]),
+    .rdata      (h_ram_rdata[4][1])
   );
 
   ice_sram_256x128 h_bank13 (
-    .clk  (clk),
-    .ce   (h_ram_ce[5][1]),
-    .we   (h_ram_we[5][1]),
-    .addr (h_ram_addr[5][1]),
-    .wdata(h_ram_wdata[5][1]),
-    .rdata(h_ram_rdata[5][1])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (h_ram_ce[5][1]),
+    .we         (h_ram_we[5][1]),
+    .addr       (h_ram_addr[5][1]),
+    .wdata      (h_ram_wdata[5][1]),
+    .rdata      (h_ram_rdata[5][1])
   );
 
   ice_sram_256x128 h_bank14 (
-    .clk  (clk),
-    .ce   (h_ram_ce[6][1]),
-    .we   (h_ram_we[6][1]),
-    .addr (h_ram_addr[6][1]),
-    .wdata(h_ram_wdata[6][1]),
-    .rdata(h_ram_rdata[6][1])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (h_ram_ce[6][1]),
+    .we         (h_ram_we[6][1]),
+    .addr       (h_ram_addr[6][1]),
+    .wdata      (h_ram_wdata[6][1]),
+    .rdata      (h_ram_rdata[6][1])
   );
 
   ice_sram_256x128 h_bank15 (
-    .clk  (clk),
-    .ce   (h_ram_ce[7][1]),
-    .we   (h_ram_we[7][1]),
-    .addr (h_ram_addr[7][1]),
-    .wdata(h_ram_wdata[7][1]),
-    .rdata(h_ram_rdata[7][1])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (h_ram_ce[7][1]),
+    .we         (h_ram_we[7][1]),
+    .addr       (h_ram_addr[7][1]),
+    .wdata      (h_ram_wdata[7][1]),
+    .rdata      (h_ram_rdata[7][1])
   );
 
   // COEFFICIENT MACROS
   ice_sram_128x64 c_macro0 (
-    .clk  (clk),
-    .ce   (c_ram_ce[0][0]),
-    .we   (c_ram_we[0][0]),
-    .addr (c_ram_addr[0][0]),
-    .wdata(c_ram_wdata[0][0]),
-    .rdata(c_ram_rdata[0][0])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (c_ram_ce[0][0]),
+    .we         (c_ram_we[0][0]),
+    .addr       (c_ram_addr[0][0]),
+    .wdata      (c_ram_wdata[0][0]),
+    .rdata      (c_ram_rdata[0][0])
   );
 
   ice_sram_128x64 c_macro1 (
-    .clk  (clk),
-    .ce   (c_ram_ce[1][0]),
-    .we   (c_ram_we[1][0]),
-    .addr (c_ram_addr[1][0]),
-    .wdata(c_ram_wdata[1][0]),
-    .rdata(c_ram_rdata[1][0])
+    .clk        (clk),
+    .test_enable(test_enable),
+    .ce         (c_ram_ce[1][0]),
+    .we         (c_ram_we[1][0]),
+    .addr       (c_ram_addr[1][0]),
+    .wdata      (c_ram_wdata[1][0]),
+    .rdata      (c_ram_rdata[1][0])
   );
 
   // ASSERTIONS
