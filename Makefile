@@ -58,7 +58,7 @@ $(BUILD)/4_cts.sig: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_report.tcl flow
         flow/metrics.tcl scripts/sram_tree_views.py constraints/func.sdc tools/tools.mk FORCE
 	$(call signature,$(LAYOUT_VERSION) $(SRAM_OFFSET_PS))
 
-$(BUILD)/5_route.sig: $(BUILD)/4_cts.odb flow/route.tcl flow/clock_report.tcl flow/settings.tcl \
+$(BUILD)/5_route.sig: $(BUILD)/4_cts.odb flow/route.tcl flow/vt_recovery.tcl flow/clock_report.tcl flow/settings.tcl \
         flow/metrics.tcl constraints/func.sdc tools/tools.mk FORCE
 	$(call signature,$(LAYOUT_VERSION))
 

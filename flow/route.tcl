@@ -30,8 +30,8 @@ report_wns
 report_tns
 
 # REPAIR ON GLOBAL ROUTES
-# Threshold swaps stop at the clock tree, which leaves SLVT near 24% of the
-# cells, under the quarter that the specification allows.
+# No threshold swaps here: the SLVT share is settled after the tree and by
+# the threshold recovery below.
 repair_design
 repair_timing -setup -setup_margin 5 -skip_vt_swap
 # Hold is mended only at ends that fail, with the constraints' 8 ps of
@@ -43,6 +43,16 @@ check_placement
 close [open $build/5_route.congestion.rpt w]
 global_route -congestion_report_file $build/5_route.congestion.rpt
 estimate_parasitics -global_routing
+report_wns
+report_tns
+report_worst_slack -min
+
+# THRESHOLD RECOVERY
+# The setup repair after the tree turns cells to SLVT on paths that met as
+# well; those whose paths keep over 40 ps go back to LVT, and none of their
+# paths is left under 20 ps (flow/vt_recovery.tcl).
+source flow/vt_recovery.tcl
+vt_recover 40 20 6 {-global_routing}
 report_wns
 report_tns
 report_worst_slack -min
