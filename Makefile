@@ -54,7 +54,7 @@ $(BUILD)/3_place.sig: $(BUILD)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow
         flow/metrics.tcl constraints/func.sdc tools/tools.mk FORCE
 	$(call signature,$(LAYOUT_VERSION) $(ICE_SPLIT_GATES))
 
-$(BUILD)/4_cts.sig: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_report.tcl flow/settings.tcl \
+$(BUILD)/4_cts.sig: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_padding.tcl flow/clock_report.tcl flow/settings.tcl \
         flow/metrics.tcl scripts/sram_tree_views.py constraints/func.sdc tools/tools.mk FORCE
 	$(call signature,$(LAYOUT_VERSION) $(SRAM_OFFSET_PS))
 

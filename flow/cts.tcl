@@ -68,6 +68,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 source flow/port_budgets.tcl
 set_eco_port_budgets
 estimate_parasitics -placement
+# Registers padded more than 15 ps past their group's mean lose one padding
+# buffer (flow/clock_padding.tcl).
+source flow/clock_padding.tcl
+trim_clock_padding 15
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 5 -sequence {size swap vt_swap unbuffer}
 # Hold is mended only at ends that fail, with the constraints' 8 ps of
