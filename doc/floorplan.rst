@@ -12,7 +12,7 @@ those of the current netlist (108,678 cells after synthesis) and are written by
 Core size
 ---------
 
-We size the core for 66% utilization, counting the scan flops and the taps,
+The core is sized for 66% utilization, counting the scan flops and the taps,
 because the floorplan stage swaps every flop for its scan twin and then adds
 the taps.
 
@@ -27,7 +27,7 @@ SRAMs (32 of 16.72 x 84, 2 of          45,666
 total                                  64,162
 =====================================  ============
 
-At 66% that asks for 97,215 um2. We round the height up to a multiple of
+At 66% that asks for 97,215 um2. The height is rounded up to a multiple of
 2.16 um, which is both 8 rows and 45 pitches of the M4 tracks on which the SRAM
 pins must land, and the width up to a multiple of 0.216 um, so that the core is
 a whole number of sites and the channel width lies on the 1 nm grid. The
@@ -122,20 +122,30 @@ Clock trees
 
 ``clk`` has one tree of LVT buffers (BUFx4 to BUFx16f, a BUFx24 at the root)
 and no inverters, built on M5 and M6 wire estimates with a skew bound of
-25 ps and a slew aim of 70 ps at the registers. The 177 clock gates are
-balanced against the free branches by the tree builder. ``pclk`` has a tree
+25 ps and a slew aim of 70 ps at the registers. The 210 clock gates (176
+for register groups and, since release 1.1, one in each SRAM wrapper) are
+balanced against the free branches by the tree builder, which pads free
+registers with chains of single-load buffers. Where it overshoots, by more
+than 15 ps past the mean of the register's group, the flow takes the last
+buffer of the chain off (``flow/clock_padding.tcl``; two registers in run
+018, one of them the launch of the worst setup paths). ``pclk`` has a tree
 of its own. Every clock net that drives no register or SRAM directly is a
 trunk net and is routed with double spacing (rule ``clock_trunk``); the
 leaf nets are routed with the default rule.
 
-The SRAM clock pins lead the register mean by 70 ps at SS. That meets the
-macros' 50 ps input hold without delay cells on the 4,400 SRAM inputs and
-gives the read paths the same time. The flow does this without hand-built
-taps: the tree builder reads a run-time copy of each SRAM's Liberty with a
+The SRAM clock pins are aimed 70 ps ahead of the register mean at SS. That
+meets most of the macros' 50 ps input hold without delay cells on the 4,400
+SRAM inputs and gives the read paths the same time. The flow does this
+without hand-built taps: the tree builder reads a run-time copy of each SRAM's Liberty with a
 clock-tree path of 70 ps on ``clk`` (``scripts/sram_tree_views.py``), so it
-balances each SRAM pin that much ahead of the registers. Timing and sign-off
-read the kit's own views. We first tried taps picked by query from the
-standing tree. Each pair of macros sits up to 84 um up its channel from the
+balances each SRAM pin that much ahead of the registers; since release 1.1
+it does so through the SRAM's own gate, which stops the clock in cycles
+without the chip enable (review row L2). After routing the pins lead by
+43.4 to 63.0 ps at SS and 18.8 to 36.9 ps at FF, short of the aim in the
+north band, and the hold repair pads the inputs that need it
+(``runs/018-sram-clock-gates.rst``). Timing and sign-off
+read the kit's own views. Taps picked by query from the standing tree were
+tried first. Each pair of macros sits up to 84 um up its channel from the
 spine, and no tree net near it was early enough, so the pins landed 10 to
 50 ps late or spread over 60 ps.
 
@@ -171,6 +181,12 @@ spine's 300 ps needs the north band's pins reached faster than the builder
 does (a trunk of its own up the spine to the band) or a smaller offset paid
 for with hold buffers on the SRAM inputs. The trials of run 015 with the
 tree builder's settings came no nearer than 362 ps (offset 30 ps).
+
+With the SRAM clock gates of release 1.1 the builder takes the second way
+by itself: it gives the north band's far SRAMs a shorter lead (the
+smallest offsets are all in that band) and balances the registers at a mean
+of 347.0 ps after routing (run 018), against 395.0 ps in run 017 without
+the gates.
 
 ``flow/clock_report.tcl`` reports, after the tree, the routing and the
 final stage, the late arrivals at SS and the early ones at FF for every
@@ -237,7 +253,7 @@ arrays took the drop at the coefficient macros to 3.9%.
 
 The drop is worked out at the typical corner (0.70 V), where the limit of 3%
 is 21 mV on each rail. The drop of the top level's grid and bumps adds to the
-block's own, so we aim the block at a third of the limit.
+block's own, so the block aims at a third of the limit.
 
 Current
 ~~~~~~~

@@ -9,7 +9,7 @@ same ports and the same outline:
 * ``ice_eco``, the I/O and pin ECO of the routed base, with the equalized bus
   on the east end of the north edge and longer LLR and equalized budgets.
 
-We take ``ice_eco`` if the top level moves the decoder cluster as planned,
+Take ``ice_eco`` if the top level moves the decoder cluster as planned,
 and ``ice`` if the cluster stays where it is. The two are not mixed: the pin
 order, the views and the budgets of one revision go together. The views of
 each revision (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF at SS
@@ -23,47 +23,50 @@ The pin order of each revision is ``doc/pins/ice.csv`` and
 are counted from west to east (north and south) or from south to north (east
 and west).
 
-The figures below name their run. Run 011 is the base as it stands, signed
+The figures below name their run. Run 011 is release 1.0's base, signed
 off; run 012 is the ECO stage built on run 011's routed database. Release
 runs 013 and 014 rebuilt both from the sources on clean checkouts with the
 same layouts; run 014 signed off both at the release bars
-(``runs/014-release.rst``).
+(``runs/014-release.rst``). Release 1.1's figures that differ stand in the
+next section.
 
-Release 1.1 (in work)
----------------------
+Release 1.1
+-----------
 
-The head of ``main`` builds release 1.1's candidate: the same ports, outline,
-pin order and budgets, with the configuration registers on an enable
-(``runs/015-area-power-recovery.rst``). Its figures are recorded (run 017)
-but it is not released; the sections below keep release 1.0's figures, and
-these are the ones that differ, from the flow's final databases of run 017
-(SS late, FF early; slack at each revision's own budgets, setup at SS):
+Release 1.1 keeps the ports, outline, pin order and budgets of 1.0. Its RTL
+loads the configuration registers with an enable (review row L1) and gates
+each SRAM's clock on its chip enable (review row L2), and its flow takes
+unneeded SLVT cells back to LVT (``runs/018-sram-clock-gates.rst``). The
+sections below keep release 1.0's figures; these are the ones that differ,
+from the flow's final databases of run 018 (SS late, FF early; slack at each
+revision's own budgets, setup at SS, hold at FF):
 
 =====================================  ==============  ==============
-Figure (run 017, flow)                 Release 1.0     1.1 candidate
+Figure (run 018, flow)                 Release 1.0     Release 1.1
 =====================================  ==============  ==============
-``clk`` registers, mean, SS            351.6 ps        395.0 ps
-``clk`` registers, range, SS           331.4 to 370.3  377.6 to 409.6
-``clk`` registers, mean, FF            190.6 ps        216.8 ps
-``pclk`` registers, mean, SS           231.9 ps        225.7 ps
-SRAM pins ahead of the ``clk`` mean,   57.3 to 82.8    52.3 to 84.1
+``clk`` registers, mean, SS            351.6 ps        346.7 ps
+``clk`` registers, range, SS           331.4 to 370.3  331.5 to 370.9
+``clk`` registers, mean, FF            190.6 ps        185.2 ps
+``pclk`` registers, mean, SS           231.9 ps        221.0 ps
+SRAM pins ahead of the ``clk`` mean,   57.3 to 82.8    41.5 to 63.1
 SS
-SRAM pins ahead of the ``clk`` mean,   23.8 to 40.1    28.1 to 45.4
+SRAM pins ahead of the ``clk`` mean,   23.8 to 40.1    17.5 to 37.0
 FF
-base: LLR inputs, setup                +125.3 ps       +108.3 ps
-base: ``llr_ready``, setup             +176.1 ps       +154.7 ps
-base: equalized outputs, setup         +193.9 ps       +188.2 ps
-base: ``eq_ready``, setup              +167.6 ps       +129.9 ps
-ECO: LLR inputs, setup / hold          +21.3 / +22.9   +11.2 / +18.2
-ECO: ``llr_ready``, setup / hold       +72.1 / +76.1   +50.7 / +94.3
-ECO: equalized outputs, setup / hold   +15.5 / +47.9   +13.3 / +51.6
-ECO: ``eq_ready``, setup / hold        +14.6 / +58.4   +11.5 / +47.4
+base: LLR inputs, setup                +125.3 ps       +135.3 ps
+base: ``llr_ready``, setup             +176.1 ps       +176.4 ps
+base: equalized outputs, setup         +193.9 ps       +157.5 ps
+base: ``eq_ready``, setup              +167.6 ps       +143.2 ps
+ECO: LLR inputs, setup / hold          +21.3 / +22.9   +31.3 / +11.7
+ECO: ``llr_ready``, setup / hold       +72.1 / +76.1   +72.4 / +95.3
+ECO: equalized outputs, setup / hold   +15.5 / +47.9   +17.7 / +59.1
+ECO: ``eq_ready``, setup / hold        +14.6 / +58.4   +14.3 / +54.5
 =====================================  ==============  ==============
 
-The ``clk`` mean is 43 ps later than release 1.0's, so a top level balanced
-to 1.0 must move its registers that face the block by that much to keep the
-port budgets, which count from the mean. The base's port hold figures of
-1.1 were not taken.
+The ``clk`` mean is 4.9 ps earlier than release 1.0's, within the
+registers' range, so a top level balanced to 1.0 keeps its port budgets to
+that much. The SRAM offset is shorter than 1.0's; it is internal to the
+block, and the block's hold repair covers the SRAM inputs. The base's port
+hold figures of 1.1 were not taken.
 
 Ports and budgets
 -----------------

@@ -118,7 +118,7 @@ census            fewer cells carry the checker than there are ``ice_icg`` wrapp
 
 * The checker sits on the cell and not on ``ice_icg``, because the mutation
   run simulates a flattened netlist in which only the cells and their instance
-  names are left (176 of them, since the reader drops
+  names are left (210 of them in release 1.1, since the reader drops
   ``u_smoother.g_partial.g_stream[3].u_gate`` with its register). Backslashes
   and spaces are removed from the path before the names are matched, so
   ``u_equalizer.u_z_acc_gate.u_cell`` is found in both forms.
@@ -200,7 +200,20 @@ before ``stream <= '0``) and 97 (``!fill_open`` stuck at 0 in the
 sequencer's fill start, the twin of 98 below) were read but not analysed to
 the end.
 
-Four mutants of release 1.0's draw survive. We read the RTL around each and found no port-visible
+The SRAM clock gates (review row L2, commit ``a9f5cbe``) change the RTL and
+the draw again. The mutation check on that RTL
+(``signoff run signoff/ice.toml --only mutants -j 4 --out
+build/signoff/mut_check``, run 018) catches 30 of 30 mutants over all
+modules and 15 of 20 in control logic with both benches, and 30 of 30 and
+14 of 20 (100% and 70.0%, the second exactly at its bar) with the design's
+own bench; the control survivors are the same five, 90, 92, 97, 99 and 106.
+Two of the new draw's mutants sit in the SRAM wrappers and are caught:
+mutant 18 (a write data bit stuck at 0 at ``y_bank1_buf0``, run ``pilots``)
+and mutant 20 (``c_macro1``'s gated clock stuck at 1, run ``limits``); four
+were set aside by the sign-off's rule (a RAM's idle pins, unused reads or
+scan mode) and redrawn.
+
+Four mutants of release 1.0's draw survive. The RTL around each shows no port-visible
 change, so no test at the ports can catch them. They stay listed here.
 
 ===  ==========================================  ====================================================
@@ -222,12 +235,12 @@ run reached the time-out before it ended.
 Coverage
 --------
 
-We measure line and branch coverage over all runs together with::
+Line and branch coverage is measured over all runs together with::
 
     signoff run signoff/ice.toml --only coverage -j 2 --out build/signoff/coverage-work
 
 and read ``coverage/uncovered.txt`` in that folder. The bar is 90% of the
-lines and 90% of the branches. At ``LANES`` = 2 we get:
+lines and 90% of the branches. At ``LANES`` = 2 the figures are:
 
 ===================================  =======================  ======================
 Runs                                 Lines                    Branches
@@ -288,7 +301,7 @@ edges to see the reset and one to drop the request), while a core reset of
 the minimum length lasts 32 ``clk`` cycles (23.7 ns) plus the synchronizer.
 Only a reset shorter than its minimum would reach the branch. An exclusion
 would match the same line text in the ``ACC_MEMORY`` and ``ACC_DONE`` states
-too, whose arms are covered, so we leave it as it is.
+too, whose arms are covered, so it stays as it is.
 
 Target checks
 -------------
@@ -324,7 +337,7 @@ Key                        Input            Figure                              
                                                                                             throughput"
 =========================  ===============  ==============================================  ======================
 
-We run it after the layout and the two kinds of bench run::
+It runs after the layout and the two kinds of bench run::
 
     scripts/run_bench.sh workload
     scripts/run_latency.sh

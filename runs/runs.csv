@@ -22,3 +22,7 @@ run,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,synth_cells,pla
 015-configuration-enable,2,final,-0.0052,-0.051,0.0061,179,0,20117.7,108646,128997,19.15,,108.3,188.2,129.9
 017-record,2,final,-0.0052,-0.051,0.0061,179,0,20117.7,108646,128997,19.15,0,108.3,188.2,129.9
 017-record (ECO budgets),2,eco_final,0.0099,0.000,0.0061,,0,20123.3,108646,129063,19.15,0,11.2,13.3,11.5
+018-sram-gates-trial,2,final,0.0065,0.000,0.0037,,0,20512.3,109531,132081,22.04,,,,
+018-threshold-recovery,2,final,0.0035,0.000,0.0065,16,0,20527.0,109531,132262,13.99,0,135.3,157.5,143.2
+018-threshold-recovery (ECO budgets),2,eco_final,0.0035,0.000,0.0065,,0,20533.2,109531,132328,13.97,0,31.3,17.7,14.3
+018-record,2,final,0.0117,0.000,0.0058,17,0,20597.0,109531,132534,13.30,0,135.1,159.8,118.4

@@ -1,20 +1,20 @@
 name,figure,value
 ice,bench_iteration_cycles,15914
 ice,bench_lanes,2
-ice,cell_area_um2,20117.7
+ice,cell_area_um2,20597
 ice,core_area_um2,97225.5
 ice,die_area_um2,99993.1
 ice,excepted_endpoints,992
 ice,exceptions,16
-ice,hold_slack_ns,0.006043
+ice,hold_slack_ns,0.005673
 ice,lane_iteration_cycles,31828
 ice,max_delays_ns,0.74
 ice,period_ns,0.74
-ice,power_mw,281.933
-ice,setup_slack_ns,0.010423
-ice,synth_cells,108646
-ice,timed_endpoints,104889
-ice,wire_length_um,1.16367e+06
+ice,power_mw,159.664
+ice,setup_slack_ns,0.017526
+ice,synth_cells,109531
+ice,timed_endpoints,104957
+ice,wire_length_um,1.13837e+06
 ice_eco,bench_iteration_cycles,15914
 ice_eco,bench_lanes,2
 ice_eco,cell_area_um2,20123.3
