@@ -44,25 +44,25 @@ revision's own budgets, setup at SS, hold at FF):
 =====================================  ==============  ==============
 Figure (run 018, flow)                 Release 1.0     Release 1.1
 =====================================  ==============  ==============
-``clk`` registers, mean, SS            351.6 ps        346.7 ps
-``clk`` registers, range, SS           331.4 to 370.3  331.5 to 370.9
-``clk`` registers, mean, FF            190.6 ps        185.2 ps
-``pclk`` registers, mean, SS           231.9 ps        221.0 ps
-SRAM pins ahead of the ``clk`` mean,   57.3 to 82.8    41.5 to 63.1
+``clk`` registers, mean, SS            351.6 ps        347.0 ps
+``clk`` registers, range, SS           331.4 to 370.3  331.6 to 367.1
+``clk`` registers, mean, FF            190.6 ps        185.5 ps
+``pclk`` registers, mean, SS           231.9 ps        220.6 ps
+SRAM pins ahead of the ``clk`` mean,   57.3 to 82.8    43.4 to 63.0
 SS
-SRAM pins ahead of the ``clk`` mean,   23.8 to 40.1    17.5 to 37.0
+SRAM pins ahead of the ``clk`` mean,   23.8 to 40.1    18.8 to 36.9
 FF
-base: LLR inputs, setup                +125.3 ps       +135.3 ps
-base: ``llr_ready``, setup             +176.1 ps       +176.4 ps
-base: equalized outputs, setup         +193.9 ps       +157.5 ps
-base: ``eq_ready``, setup              +167.6 ps       +143.2 ps
-ECO: LLR inputs, setup / hold          +21.3 / +22.9   +31.3 / +11.7
-ECO: ``llr_ready``, setup / hold       +72.1 / +76.1   +72.4 / +95.3
-ECO: equalized outputs, setup / hold   +15.5 / +47.9   +17.7 / +59.1
-ECO: ``eq_ready``, setup / hold        +14.6 / +58.4   +14.3 / +54.5
+base: LLR inputs, setup                +125.3 ps       +135.1 ps
+base: ``llr_ready``, setup             +176.1 ps       +172.7 ps
+base: equalized outputs, setup         +193.9 ps       +159.8 ps
+base: ``eq_ready``, setup              +167.6 ps       +118.4 ps
+ECO: LLR inputs, setup / hold          +21.3 / +22.9   +31.1 / +18.0
+ECO: ``llr_ready``, setup / hold       +72.1 / +76.1   +68.7 / +96.1
+ECO: equalized outputs, setup / hold   +15.5 / +47.9   +14.8 / +59.9
+ECO: ``eq_ready``, setup / hold        +14.6 / +58.4   +16.8 / +44.0
 =====================================  ==============  ==============
 
-The ``clk`` mean is 4.9 ps earlier than release 1.0's, within the
+The ``clk`` mean is 4.6 ps earlier than release 1.0's, within the
 registers' range, so a top level balanced to 1.0 keeps its port budgets to
 that much. The SRAM offset is shorter than 1.0's; it is internal to the
 block, and the block's hold repair covers the SRAM inputs. The base's port
@@ -200,3 +200,8 @@ at TT, 247.0 mW of it in the SRAMs). The top level's grid and bumps therefore
 have 1.65% (11.6 mV) on VDD and 1.89% (13.2 mV) on VSS down to the straps. The
 ECO leaves the grid and the consumption as they are; sign-off of the ECO in
 runs 013 and 014 read the same drop (1.35% on VDD, 1.11% on VSS) at 283.1 mW.
+
+Release 1.1 draws 159.7 mW on the same workload (126.4 mW in the SRAMs,
+whose clocks now stop in cycles without a chip enable), and sign-off of the
+base in run 018 reads a drop of 1.05% (7.34 mV) on VDD and 1.03% (7.22 mV)
+on VSS, which leaves the top level 1.95% and 1.97%.
