@@ -186,6 +186,31 @@ markers). Mutants: 30 of 30 and 15 of 20 with both benches, 30 of 30 and
 latency benches, the layout targets with ``placed_instances_goal`` and
 ``route_overflow`` listed).
 
+ECO ``ice_eco``: ``signoff run signoff/ice_eco.toml -D base=build/ice -D
+eco=build/ice_eco -j 5 --record``, 63 minutes, after the base's::
+
+    PASS  frozen       10 of 10 items passed
+    PASS  drc          3 of 3 items passed, 3700 s
+    PASS  mutants      2 of 2 items passed, 3733 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS ice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Figures: setup +13.6 ps at SS (``eq_ready`` to ``u_out.u_data_icg``), hold
++5.7 ps, equalized outputs +53.1 ps at their output budget, power 159.7 mW,
+cell area 20,603.7 um2, 70 changed cells (67 added, 3 resized, none moved;
+2 removed; 139 nets rerouted) against 3,976, every frozen key unchanged
+(placement with the two removed buffers excepted), every clock pin within
+0.23 ps of the base at SS and 0.14 ps at FF (``make eco-check``), port skew
+20.6 ps, no
+deck marker outside the stock rules (97,367 stock markers).
+
+A further deck draw on the ECO's final layout, ``--only drc --seed 2``
+(203 windows, 2,380 s beside the ECO's record run), found no marker outside
+the stock rules (97,944 stock markers in 14 rules). An earlier ECO layout of
+this run (before the padding trim) had passed the same draw (97,213 stock
+markers). A third draw (seed 3) was started on the final layout and had
+not ended when this record was written.
+
 Targets that stay open
 ----------------------
 

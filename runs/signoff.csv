@@ -17,18 +17,18 @@ ice,timed_endpoints,104957
 ice,wire_length_um,1.13837e+06
 ice_eco,bench_iteration_cycles,15914
 ice_eco,bench_lanes,2
-ice_eco,cell_area_um2,20123.3
+ice_eco,cell_area_um2,20603.7
 ice_eco,core_area_um2,97225.5
 ice_eco,die_area_um2,99993.1
-ice_eco,eco_changed_cells,157
+ice_eco,eco_changed_cells,70
 ice_eco,excepted_endpoints,992
 ice_eco,exceptions,16
-ice_eco,hold_slack_ns,0.006043
+ice_eco,hold_slack_ns,0.005673
 ice_eco,lane_iteration_cycles,31828
 ice_eco,max_delays_ns,0.74
 ice_eco,period_ns,0.74
-ice_eco,power_mw,281.942
-ice_eco,setup_slack_ns,0.007048
-ice_eco,synth_cells,108646
-ice_eco,timed_endpoints,104889
-ice_eco,wire_length_um,1.1708e+06
+ice_eco,power_mw,159.672
+ice_eco,setup_slack_ns,0.013569
+ice_eco,synth_cells,109531
+ice_eco,timed_endpoints,104957
+ice_eco,wire_length_um,1.1455e+06
