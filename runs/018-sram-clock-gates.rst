@@ -77,7 +77,8 @@ gates, power recovery     ``repair_timing -recover_power    132,082   20,512.4  
                           100`` (and 40) on global routes:
                           no cell changed
 gates, recovery           threshold recovery on global      132,262   20,527.0   13.99   +3.5    346.7     16
-                          routes (``flow/vt_recovery.tcl``)
+                          routes
+                          (``flow/vt_recovery.tcl``)
 gates, recovery, trim     as above, and the padding trim    132,534   20,597.0   13.30   +11.7   347.0     17
 (chosen)                  after the tree
                           (``flow/clock_padding.tcl``)
