@@ -195,7 +195,22 @@ held APB word in every cycle without a request; the bench never changes the
 configuration word without a request, so no run sees it. A test that writes
 a new word and checks that the old one stays in force until the request is
 taken would catch it; the bench and its cases are locked for release 1.1, so
-it stays a listed weakness. Survivors 92 (``u_mapper.switching`` stuck at 0
+it stays a survivor of the sign-off's mutation check and a listed weakness.
+
+An assertion now stands beside the bench for this fault:
+``tests/cfg_load_check.sv`` is bound into the sequencer and stops a run when
+the core's configuration copy changes in any cycle but the one after a
+taken word, or differs from the word taken. It cannot count in the sign-off's
+mutation check, which simulates a flattened netlist without the sequencer's
+names, so it runs from ``scripts/run_cfg_load_check.sh`` (and CI) in
+Verilator: all nine runs pass with it on the design, and it stops the
+``apb`` run of a copy whose whole configuration loads without a taken word
+and the ``workload`` run of a copy where only the noise variance does, as
+mutant 99 has it. Run once by hand, that second copy was stopped in eight of
+the nine runs (all but ``pilots``), and the simulator gives the same
+message as Verilator on the first copy's ``apb`` run. The script and the
+assertion came after the commit that release 1.1's release run builds
+(``87f8cef``) and change no design or layout file. Survivors 92 (``u_mapper.switching`` stuck at 0
 before ``stream <= '0``) and 97 (``!fill_open`` stuck at 0 in the
 sequencer's fill start, the twin of 98 below) were read but not analysed to
 the end.

@@ -22,6 +22,9 @@ signoff run signoff/ice.toml --only lock,design,bench,mutants,coverage -j 8 --ou
 step "four-state check of the control outputs"
 scripts/run_xcheck.sh
 
+step "configuration load check at RTL, and on two bad copies of the sequencer"
+scripts/run_cfg_load_check.sh
+
 step "flow through detailed routing, the timing ECO and fill"
 make final gds check
 
