@@ -210,10 +210,27 @@ mutant 99 has it. Run once by hand, that second copy was stopped in eight of
 the nine runs (all but ``pilots``), and the simulator gives the same
 message as Verilator on the first copy's ``apb`` run. The script and the
 assertion came after the commit that release 1.1's release run builds
-(``87f8cef``) and change no design or layout file. Survivors 92 (``u_mapper.switching`` stuck at 0
-before ``stream <= '0``) and 97 (``!fill_open`` stuck at 0 in the
-sequencer's fill start, the twin of 98 below) were read but not analysed to
-the end.
+(``87f8cef``) and change no design or layout file.
+
+Survivors 92 and 97 were read to the end, by reasoning on the RTL and not
+by a machine proof:
+
+- 92 (``u_mapper.switching`` stuck at 0 in the logic of the mapper's tone
+  and pilot counters, where its branch clears only ``stream``). A switch
+  is a consumed beat of the other kind, which waits for ``idle``: no metric
+  record valid and the point unit not busy, and the unit's busy flag
+  includes its output valid. ``record_count`` is nonzero only with a valid
+  metric record or point, so it is 0 in every switching cycle, and the
+  branch that the mutant falls into leaves the counters as they are, as the
+  branch it skips does. No state or input reaches a difference.
+- 97 (``fill_open`` stuck at 0 in ``!fill_open`` of the sequencer's fill
+  start) removes the same term as 98 (``!fill_open`` stuck at 1) below, and
+  is redundant for the same reason: ``fill_open`` is high only while the
+  head buffer is active, never while it is full.
+
+A yosys ``equiv_make``/``equiv_simple`` run on the mapper and a copy with
+mutant 92 was tried as a proof and dropped: it passed a deliberately
+different copy as well, so its pass meant nothing.
 
 The SRAM clock gates (review row L2, commit ``a9f5cbe``) change the RTL and
 the draw again. The mutation check on that RTL
