@@ -209,8 +209,12 @@ A further deck draw on the ECO's final layout, ``--only drc --seed 2``
 (203 windows, 2,380 s beside the ECO's record run), found no marker outside
 the stock rules (97,944 stock markers in 14 rules). An earlier ECO layout of
 this run (before the padding trim) had passed the same draw (97,213 stock
-markers). A third draw (seed 3) was started on the final layout and had
-not ended when this record was written.
+markers). A third draw on the same final layout, ``--only drc --seed 3
+-j 3 --out build/signoff/eco_drc_seed3`` (commit ``87f8cef``'s build,
+2,510 s beside the release run 019), found no marker outside the stock
+rules either (95,741 stock markers in 14 rules); its first start, at the
+end of the session that wrote this record, was stopped with the session
+and gave no result.
 
 Targets that stay open
 ----------------------
