@@ -169,7 +169,11 @@ Where a cover has not run yet, the last column says so.
        cycles as before (a request taken, or the core reset). The bench
        passes unchanged, and the final netlist proves equal to the new RTL.
      - Nine bench runs; equivalence of the final netlist to the RTL; run
-       015's layout (no buffer in that repair, 128,997 placed cells).
+       015's layout (no buffer in that repair, 128,997 placed cells); the
+       configuration load assertion, which holds the copy to the cycle
+       after a taken word (``scripts/run_cfg_load_check.sh``, in CI);
+       release 1.1's release run 019 on commit ``87f8cef``: SIGNOFF PASS
+       on both revisions, setup +17.5 ps, 132,534 placed cells.
    * - L2
      - The 34 SRAMs took a clock edge in every cycle, while the workload
        enables each on under 0.01% (coefficients) to 3.1% (H banks) of its
@@ -185,4 +189,6 @@ Where a cover has not run yet, the last column says so.
        tree builder balances the gates with the SRAM pins' early offset.
      - Nine bench runs with the clock gate checker on the 34 new gates;
        equivalence of the final netlist to the RTL; run 018's power on the
-       workload.
+       workload; release 1.1's release run 019 on commit ``87f8cef``:
+       SIGNOFF PASS on both revisions, 159.7 mW on the workload (126.4 mW
+       in the SRAMs).

@@ -36,9 +36,12 @@ Release 1.1
 Release 1.1 keeps the ports, outline, pin order and budgets of 1.0. Its RTL
 loads the configuration registers with an enable (review row L1) and gates
 each SRAM's clock on its chip enable (review row L2), and its flow takes
-unneeded SLVT cells back to LVT (``runs/018-sram-clock-gates.rst``). The
-sections below keep release 1.0's figures; these are the ones that differ,
-from the flow's final databases of run 018 (SS late, FF early; slack at each
+unneeded SLVT cells back to LVT (``runs/018-sram-clock-gates.rst``).
+Release run 019 (commit ``87f8cef``, clean checkout) signed off both
+revisions at the release bars with final DEFs equal byte for byte to run
+018's, so run 018's figures are release 1.1's (``runs/019-release.rst``).
+The sections below keep release 1.0's figures; these are the ones that
+differ, from the flow's final databases of run 018 (SS late, FF early; slack at each
 revision's own budgets, setup at SS, hold at FF):
 
 =====================================  ==============  ==============
@@ -204,4 +207,5 @@ runs 013 and 014 read the same drop (1.35% on VDD, 1.11% on VSS) at 283.1 mW.
 Release 1.1 draws 159.7 mW on the same workload (126.4 mW in the SRAMs,
 whose clocks now stop in cycles without a chip enable), and sign-off of the
 base in run 018 reads a drop of 1.05% (7.34 mV) on VDD and 1.03% (7.22 mV)
-on VSS, which leaves the top level 1.95% and 1.97%.
+on VSS, which leaves the top level 1.95% and 1.97%. Release run 019 read
+the same 1.05% (7.34 mV) on VDD for both revisions at 159.7 mW.

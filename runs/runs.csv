@@ -27,3 +27,5 @@ run,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,synth_cells,pla
 018-threshold-recovery (ECO budgets),2,eco_final,0.0035,0.000,0.0065,,0,20533.2,109531,132328,13.97,0,31.3,17.7,14.3
 018-record,2,final,0.0117,0.000,0.0058,17,0,20597.0,109531,132534,13.30,0,135.1,159.8,118.4
 018-record (ECO budgets),2,eco_final,0.0117,0.000,0.0058,,0,20603.7,109531,132599,13.30,0,31.1,14.8,16.8
+019-release,2,final,0.0117,0.000,0.0058,17,0,20597.0,109531,132534,13.30,0,135.1,159.8,118.4
+019-release (ECO budgets),2,eco_final,0.0117,0.000,0.0058,,0,20603.7,109531,132599,13.30,0,31.1,14.8,16.8
