@@ -68,6 +68,7 @@
       "+test=pilots",
       "+test=core_reset",
       "+test=apb_reset",
+      "+test=cfg_hold",
       "+test=apb",
       "+test=limits"
     ],

@@ -74,6 +74,9 @@ Run                     What it shows
                         from ``pclk`` edges at twelve positions within a ``clk`` cycle, so
                         that the core finishes some of these reads after the request has
                         fallen and drops the result
+``test=cfg_hold``       ``presetn`` alone ahead of a data symbol's fills and no register written
+                        after it: the registers read their reset values and every later pass
+                        runs on the ``CTRL``, ``CONFIG`` and ``NOISE`` taken before the reset
 ``test=apb``            every register and the coefficient window, also while busy and during
                         a core reset
 ``test=limits``         a channel near full scale and a tap set with a gain near 6, which
@@ -82,9 +85,10 @@ Run                     What it shows
                         LLR beats with count fields of 17 to 31
 ======================  ======================================================================
 
-The nine runs take about 25 s together in Verilator (25.0 s summed from the
-run logs of the bench check in the mutation run of this revision, given under
-"Mutants").
+The ten runs take 22.0 s together in Verilator, summed from the run logs of
+the sign-off's bench check in the mutation run given under "Mutants". Of
+these, ``cfg_hold`` takes 1.1 s and the nine older runs 20.9 s. The sign-off
+allows 40 s.
 
 RTL assertions
 --------------
@@ -141,15 +145,19 @@ census            fewer cells carry the checker than there are ``ice_icg`` wrapp
 The sign-off bench must not reach inside the design, so the checks form a
 second bench of the sign-off command (``[[extra_bench]]`` in
 ``signoff/ice.toml``), which compiles ``tb/clock_gate_check.sv`` after
-``tb/ice_tb.sv`` and has the same nine runs. The sign-off command counts it
-for mutants and coverage. The bench and gate-level checks keep
-``tb/ice_tb.sv`` alone, and the gate-level run of this revision::
+``tb/ice_tb.sv`` and has nine of its runs, all but ``cfg_hold``. The
+sign-off command counts it for mutants and coverage. The bench and
+gate-level checks keep ``tb/ice_tb.sv`` alone. The gate-level run of release
+1.1::
 
     signoff run signoff/ice.toml --only gatesim -j 2 --out build/signoff/verif-gatesim
 
-passes all 18 items. In Verilator or the simulator the checks run when
-``tb/clock_gate_check.sv`` follows ``tb/ice_tb.sv`` in the file list, and all
-nine runs pass in both.
+passed all 18 items. It has not been repeated with ``cfg_hold``. We ran
+``cfg_hold`` alone on both netlists of that check (synthesized and final),
+rebuilt with this bench by the check's own build command, from three random
+starts and from all ones, and all eight runs passed. In Verilator or the simulator the checks run when
+``tb/clock_gate_check.sv`` follows ``tb/ice_tb.sv`` in the file list. The
+nine runs of release 1.1 passed in both, and ``cfg_hold`` passes in both.
 
 Each check was seen to fail:
 
@@ -172,97 +180,198 @@ census            in the simulator, the cell binding left out: ``checks bound to
 Mutants
 -------
 
-The mutation run of this revision::
+The sign-off's mutation check reads the RTL, flattens it into one module
+``ice`` (``mutants/mutated.v`` in the check's folder) with every mutant
+behind a select, and builds each bench against that module. The draw has not
+moved since the SRAM clock gates of review row L2 (run 018), so the figures
+below compare directly with release run 019. The sign-off refuses
+``--release`` together with ``--only``, so the check of this revision ran as::
 
-    signoff run signoff/ice.toml --only bench,mutants -j 2 --out build/signoff/verif-mutants
+    signoff run signoff/ice.toml --only lock,design,bench,mutants -j 2 --out build/signoff/mutants-c
 
-catches 30 of 30 mutants over all modules and 16 of 20 in control logic, where
-the bars are 85% and 70%. Four more control mutants were proved equivalent and
-replaced. The clock gate checks catch mutants 19 and 102, both in the
-``limits`` run of the second bench. A release counts only the design's own
-bench, which catches 29 of 30 and 15 of 20 and meets both bars as well;
-release runs 013 and 014 read exactly that on both revisions, with survivors 19, 90,
-98, 102, 106 and 112.
+and the figures of the design's own bench are the ones that it prints as
+binding at a release:
 
-The configuration enable of release 1.1 (review row L1) changes the RTL, and
-so the draw. The same function checks on commit ``11e1ce3``
-(``signoff run signoff/ice.toml --only lock,design,bench,mutants,coverage``)
-catch 29 of 30 mutants over all modules and 14 of 20 in control logic with
-the design's own bench: 96.7% and 70.0%, the second exactly at its bar. The
-control survivors it prints are 90, 92, 97, 99 and 106. Survivor 99 inverts
-``cfg_take`` as the configuration registers' load enable, so they reload the
-held APB word in every cycle without a request; the bench never changes the
-configuration word without a request, so no run sees it. A test that writes
-a new word and checks that the old one stays in force until the request is
-taken would catch it; the bench and its cases are locked for release 1.1, so
-it stays a survivor of the sign-off's mutation check and a listed weakness.
+==========================  =================  =================
+Design bench alone          Run 019            This revision
+==========================  =================  =================
+all modules                 30 of 30 (100%)    30 of 30 (100%)
+control logic               14 of 20 (70.0%)   15 of 20 (75.0%)
+control survivors           90, 92, 97, 99,    90, 92, 97, 102,
+                            102, 106           106
+==========================  =================  =================
 
-An assertion now stands beside the bench for this fault:
+The bars are 85% and 70%. The new run ``cfg_hold`` catches mutant 99. The
+clock gate bench also catches mutant 102, which gives 16 of 20 (80%) with
+both benches, but it does not count at a release. Mutants 28 and 112 count
+as caught because the ``limits`` run reaches its time-out with them. The
+mutation check took 1,295 s at ``-j 2``, against 1,265 s for the same check
+on the nine runs before. The five control survivors left are argued below,
+and none of them changes an output.
+
+Configuration kept over an APB reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 99 inverts ``cfg_take`` as the load enable of the core's noise
+variance (``cfg_noise_var`` in ``ice_seq``). The copy then reloads the word
+that the APB side holds in every cycle but the one in which a word is taken.
+That word changes in two ways:
+
+* a changed setting is sent, and the core takes it three to four cycles
+  later, so the mutant loads the same value a few cycles early;
+* ``presetn`` resets it to the reset values, and nothing is taken.
+
+*ICE interface*, section "Resets", has the core keep its copy of ``CTRL``,
+``CONFIG`` and ``NOISE`` after ``presetn`` until the next write to one of
+them. Every ``presetn`` in the bench was followed by a rewrite of the
+registers before a pass could start, so no run could see the copy lose its
+value.
+
+The testbench lock of release 1.1 is lifted for release 1.2, and we added the
+run ``test=cfg_hold`` for this rule. Its case is 16-QAM on two streams with
+``NOISE`` = 16: a packet fill, a training fill, then one data symbol with a
+pilot fill and a data fill. The bench holds the pilot fill back, pulses
+``presetn`` alone at its minimum length, checks that ``CTRL``, ``CONFIG`` and
+``NOISE`` read 0, and sends the last two fills with no register written.
+Their passes must give the beats that the model computes with the set-up
+values.
+
+The run was seen to fail on a scratch copy of the sequencer whose noise
+variance loads as mutant 99 has it (the copy that
+``scripts/run_cfg_load_check.sh`` builds): 1,475 of the 1,960 beats differ,
+the first being beat 0 of the pilot fill's equalization pass, where the SINR
+byte is 0x8d instead of 0x8b. In the sign-off's check the run catches
+mutant 99 itself.
+
+The configuration load assertion stays beside the bench.
 ``tests/cfg_load_check.sv`` is bound into the sequencer and stops a run when
-the core's configuration copy changes in any cycle but the one after a
-taken word, or differs from the word taken. It cannot count in the sign-off's
-mutation check, which simulates a flattened netlist without the sequencer's
-names, so it runs from ``scripts/run_cfg_load_check.sh`` (and CI) in
-Verilator: all nine runs pass with it on the design, and it stops the
-``apb`` run of a copy whose whole configuration loads without a taken word
-and the ``workload`` run of a copy where only the noise variance does, as
-mutant 99 has it. Run once by hand, that second copy was stopped in eight of
-the nine runs (all but ``pilots``), and the simulator gives the same
-message as Verilator on the first copy's ``apb`` run. The script and the
-assertion came after the commit that release 1.1's release run builds
-(``87f8cef``) and change no design or layout file.
+the core's configuration copy changes in any cycle but the one after a taken
+word, or differs from the word taken. In Verilator, all nine runs of release
+1.1 pass with it on the design. It stops the ``apb`` run of a copy whose
+whole configuration loads without a taken word, and the ``workload`` run of
+the noise-variance copy above. ``scripts/run_cfg_load_check.sh`` and CI run
+it. It cannot join the sign-off's bench. The flattened module keeps some
+registers under flat escaped names (``\u_seq.x_state``) but has no ``u_seq``
+instance, so the bind has nothing to attach to, and the sign-off bench may
+not reach inside the design in any case. The script still lists only the
+nine older runs and leaves ``cfg_hold`` out.
 
-Survivors 92 and 97 were read to the end, by reasoning on the RTL and not
-by a machine proof:
+Survivors
+~~~~~~~~~
 
-- 92 (``u_mapper.switching`` stuck at 0 in the logic of the mapper's tone
-  and pilot counters, where its branch clears only ``stream``). A switch
-  is a consumed beat of the other kind, which waits for ``idle``: no metric
-  record valid and the point unit not busy, and the unit's busy flag
-  includes its output valid. ``record_count`` is nonzero only with a valid
-  metric record or point, so it is 0 in every switching cycle, and the
-  branch that the mutant falls into leaves the counters as they are, as the
-  branch it skips does. No state or input reaches a difference.
-- 97 (``fill_open`` stuck at 0 in ``!fill_open`` of the sequencer's fill
-  start) removes the same term as 98 (``!fill_open`` stuck at 1) below, and
-  is redundant for the same reason: ``fill_open`` is high only while the
-  head buffer is active, never while it is full.
+We read each survivor on the RTL to its end, by reasoning and not by a
+machine proof. The sign-off's own proof left each of them undecided within
+its time limit. A yosys ``equiv_make``/``equiv_simple`` run on the mapper and a
+copy with mutant 92 was tried as a proof and dropped, because it passed a
+deliberately different copy as well.
 
-A yosys ``equiv_make``/``equiv_simple`` run on the mapper and a copy with
-mutant 92 was tried as a proof and dropped: it passed a deliberately
-different copy as well, so its pass meant nothing.
+* **90** (the core reset of ``strm_delay[0]`` in ``ice_residual`` lost). The
+  mutant keeps the register as it is while the reset is low, and loads
+  ``a_strm`` in every cycle after it, as the design does. The two differ only
+  until the first edge after the release, and ``strm_delay[1]`` holds a
+  stale value for one cycle after that. ``strm_delay[1]`` only selects which
+  group sum reaches ``e_value``. A lane loads ``e_value`` into ``r1_q``
+  through a clock gate enabled by ``ready_valid``, the last stage of its
+  ``wait_valid`` pipe, which the same reset clears. A record reaches that
+  stage only after a pass has started, and a pass needs a full received-tone
+  buffer (1,024 tones) after the reset, so no lane reads ``e_value`` in that
+  cycle.
+* **92** (``switching`` stuck at 0 in the next-value logic of ``tone_bank``
+  in ``ice_mapper``). There the switching branch holds ``tone_bank``, and the
+  mutant falls through to the branch that adds ``advance`` when
+  ``record_count`` is not 0. A switch is a consumed beat of the other kind,
+  which waits for ``idle``: no whole record buffered, no metric record valid
+  and the point unit not busy. The point unit's busy flag includes its
+  output valid, and ``record_count`` is 0 without a valid metric record or
+  point output, so it is 0 in every switching cycle and the mutant holds
+  ``tone_bank`` as well. ``end_consume`` comes first in both and never
+  coincides with a switch, which consumes a beat other than the end beat.
+* **97** (``fill_open`` stuck at 0 in ``!fill_open`` of ``fill_start`` in
+  ``ice_seq``). The mutant removes the term, so it is the same change as
+  mutant 98 of the release 1.0 draw. The term is redundant because
+  ``fill_open`` is high only while the head buffer ``x_state[x_head]`` is
+  ``X_ACTIVE``, never ``X_FULL``. ``fill_start`` sets ``fill_open`` and
+  makes the head ``X_ACTIVE`` at the same edge. ``fill_finish`` clears
+  ``fill_open``, makes the head ``X_DIRTY`` and moves ``x_head`` at the same
+  edge, and only an open fill can finish, since ``pass_active`` implies
+  ``fill_open``. While the fill is open nothing else moves the head. A clear
+  starts only on an ``X_DIRTY`` buffer and ends on the buffer it started on,
+  which is ``X_CLEARING`` until then. ``fill_end`` marks ``x_fill_buf``
+  ``X_FULL`` only when it is ``X_READY``, because the mapper opens a fill
+  only on ``x_fill_ok`` (the buffer was ``X_READY`` in the cycle before), it
+  is blocked until two cycles after the previous ``fill_end`` so that
+  ``x_fill_ok`` has moved to the new buffer, and an ``X_READY`` buffer stays
+  so until its own ``fill_end``.
+* **102** (``start_1`` inverted in the enable of ``u_z_acc_gate`` in
+  ``ice_equalizer``). The gate is then shut in the cycle of ``start_1`` and
+  open in every other cycle. In the extra cycles ``b_any`` is low, so
+  ``b_add`` is empty and ``z_acc`` takes ``z_acc`` when ``b_keep`` is high
+  and 0 when it is low, which in such a cycle only happens in a core
+  reset. The one change is that ``start_1`` no longer clears ``z_acc``, but
+  the mutant's ``z_acc`` is already 0 at every pass start. A core reset
+  clears it, because
+  ``b_keep`` and ``b_add`` are reset and the gate is open. After a tone's
+  last record, ``tone_done`` and ``in_any`` load in the same cycle, so in
+  the next cycle ``b_keep`` is low and ``b_any`` high, and ``z_acc`` keeps
+  only the next tone's terms. The last tone of a pass has none, so ``z_acc``
+  ends every pass at 0 and holds there, with ``b_keep`` high, until the next
+  pass. The design's own ``z_acc`` can hold a partial sum after a core reset
+  until ``start_1`` clears it, but ``z_acc`` reaches ``z_1`` only at
+  ``b_tone_done`` within a pass. The clock gate bench sees the missing edge,
+  which is a power fault only.
+* **106** (``!aux_ack`` stuck at 0 in ``aux_busy`` of ``ice_memories``). The
+  busy flag of an auxiliary access then lasts one cycle. A ``COEF`` write is
+  acknowledged in the cycle after ``aux_go``, while the flag is still high,
+  and the sequencer drops ``aux_req`` at the next edge, so it is not
+  repeated. A read is acknowledged four cycles after ``aux_go`` (at t + 4),
+  and while the sequencer holds ``aux_req`` the mutant issues the same read
+  again at t + 2 and t + 4. The repeats reload ``aux_rdata`` with the same
+  word and raise ``aux_ack`` again, at t + 8 at the latest, since
+  ``aux_req`` falls after t + 4. A repeated H read is made while
+  ``pass_hold`` still keeps passes from starting, and a repeated ``COEF``
+  read waits for the smoother's coefficient read like any access, so no
+  data-path access is disturbed. The sequencer reads ``aux_ack`` and
+  ``aux_rdata`` only in ``ACC_MEMORY``, which it leaves at the first
+  acknowledge. It returns there only when the
+  synchronized request has been low and then high again. After a normal
+  access the APB side must first take ``acc_ack`` through its two
+  ``pclk`` flops, and a new request needs a new APB transfer of at least
+  two ``pclk`` cycles (13.5 ``clk`` cycles). After a request withdrawn by
+  ``presetn``, no new one comes for the four ``pclk`` cycles of the reset
+  (27 ``clk`` cycles), while the old access is acknowledged within a few
+  cycles of entering ``ACC_MEMORY``, because an H read is only made with no
+  pass running and a ``COEF`` access waits at most one cycle for the
+  smoother's one-cycle coefficient read. Either way the stale acknowledges
+  have ended before the sequencer can use one.
 
-The SRAM clock gates (review row L2, commit ``a9f5cbe``) change the RTL and
-the draw again. The mutation check on that RTL
-(``signoff run signoff/ice.toml --only mutants -j 4 --out
-build/signoff/mut_check``, run 018) catches 30 of 30 mutants over all
-modules and 15 of 20 in control logic with both benches, and 30 of 30 and
-14 of 20 (100% and 70.0%, the second exactly at its bar) with the design's
-own bench; the control survivors are the same five, 90, 92, 97, 99 and 106.
-Two of the new draw's mutants sit in the SRAM wrappers and are caught:
-mutant 18 (a write data bit stuck at 0 at ``y_bank1_buf0``, run ``pilots``)
-and mutant 20 (``c_macro1``'s gated clock stuck at 1, run ``limits``); four
-were set aside by the sign-off's rule (a RAM's idle pins, unused reads or
-scan mode) and redrawn.
+We also held the invariants that the arguments for 92, 97 and 102 rest on
+against the ten runs, with scratch assertions bound into a copy of the RTL
+that carries mutant 102's change. ``record_count`` was 0 in all 178
+switching cycles, the head buffer was ``X_ACTIVE`` in every cycle with
+``fill_open`` and every ``fill_end`` found its buffer ``X_READY``, and the
+mutant's ``z_acc`` was 0 at all 30 pass starts. On the unchanged equalizer
+the last assertion fired in ``core_reset``, where ``z_acc`` held 2,269 at a
+pass start after a core reset, as the argument expects. This is simulation of
+the bench's traffic only, and the assertions are not kept in the project.
 
-Four mutants of release 1.0's draw survive. The RTL around each shows no port-visible
-change, so no test at the ports can catch them. They stay listed here.
+Earlier draws
+~~~~~~~~~~~~~
 
-===  ==========================================  ====================================================
-No.  Mutant                                      Why the ports cannot see it
-===  ==========================================  ====================================================
-90   reset of the residual's stream delay lost   reloaded every cycle after reset and read only with
-                                                 a valid record
-98   ``!fill_open`` in the sequencer's fill      the fill's full and active states are set and
-     start stuck at 1                            cleared together, so the term is redundant
-106  auxiliary access busy flag lasts one        repeated reads return the same word before the
-     cycle                                       sequencer can issue a new request
-112  fetch copies ``zero_h`` one cycle early     the value is read only after the previous pass has
-                                                 drained
-===  ==========================================  ====================================================
-
-Three mutants (28, 111 and 113) are counted as hung, because the ``limits``
-run reached the time-out before it ended.
+Release 1.0 (runs 013 and 014) caught 29 of 30 and 15 of 20 with the design's
+own bench, with survivors 19, 90, 98, 102, 106 and 112. The clock gate bench
+caught 19 and 102. Mutants 98 and 112 were read as redundant (the fill's full
+and active states are set and cleared together, and the fetch's ``zero_h``
+copy is read only after the previous pass has drained). The configuration
+enable of release 1.1 (review row L1, commit ``11e1ce3``) and the SRAM clock
+gates (review row L2, commit ``a9f5cbe``) each redrew the mutants. Both
+times the design's own bench gave 14 of 20 in control logic. The check
+listed survivors 90, 92, 97, 99 and 106, and 102 was caught only by the clock
+gate bench, which release run 019 did not count. Two mutants of the
+L2 draw sit in the SRAM wrappers and are caught: mutant 18 (a write data bit
+stuck at 0 at ``y_bank1_buf0``, run ``pilots``) and mutant 20
+(``c_macro1``'s gated clock stuck at 1, run ``limits``). Four were set aside
+by the sign-off's rule (a RAM's idle pins, unused reads or scan mode) and
+redrawn.
 
 Coverage
 --------

@@ -519,6 +519,21 @@ def case_replay(seed, mod, coef_set, sigma2):
     return case
 
 
+def case_cfg_hold():
+    """Training and one data symbol on two streams. The bench resets the APB side before the
+    data symbol's fills and writes no register after it, so these fills must run on the
+    settings written at the start."""
+    case = Case(10)
+    nss, mod, sigma2 = 2, 2, 4e-3
+    case.setup(nss, mod, 3, round(sigma2 * 4096), [3])
+    h = make_channel(case.rng, [0, 2, 5], [1, 0.5, 0.2], scale=0.7)
+    case.training(h, nss, sigma2, ltf_sequence(case.rng))
+    case.data_symbol(h, nss, mod, sigma2)
+    for slot, antenna in ((30, 0), (520, 2), (990, 3)):
+        case.check_h(slot, antenna)
+    return case
+
+
 def case_apb():
     case = Case(8)
     nss, sigma2 = 2, 5e-4
@@ -576,6 +591,7 @@ CASES = {
     "pilots": case_pilots,
     "core_reset": lambda: case_replay(6, 5, 3, 1e-3),
     "apb_reset": lambda: case_replay(7, 4, 0, 4e-3),
+    "cfg_hold": case_cfg_hold,
     "apb": case_apb,
     "limits": case_limits,
 }

@@ -3,29 +3,46 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 usage() {
-  echo "usage: scripts/run_bench.sh [--sim] [TEST ...]" >&2
+  echo "usage: scripts/run_bench.sh [--sim] [--files LIST] [--out DIR] [--cases DIR] [TEST ...]" >&2
   echo "  runs the testbench in Verilator, or with --sim in the project's simulator (\$SIM_SCRIPT, default tools/run_sim.sh)" >&2
+  echo "  --files LIST   sources to build instead of the design's RTL and tb/" >&2
+  echo "  --out DIR      build folder (default build/tb)" >&2
+  echo "  --cases DIR    test cases (default tests/cases)" >&2
   exit 2
 }
 
 use_sim=0
+files=
+out=build/tb
+cases=
 tests=()
-for arg in "$@"; do
-  case $arg in
+while [ $# -gt 0 ]; do
+  case $1 in
     --sim) use_sim=1 ;;
+    --files) [ $# -ge 2 ] || usage; files=$2; shift ;;
+    --out) [ $# -ge 2 ] || usage; out=$2; shift ;;
+    --cases) [ $# -ge 2 ] || usage; cases=$2; shift ;;
     -h|--help) usage ;;
     -*) usage ;;
-    *) tests+=("$arg") ;;
+    *) tests+=("$1") ;;
   esac
+  shift
 done
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload stalls mods straddle pilots core_reset apb_reset apb limits)
+  tests=(workload stalls mods straddle pilots core_reset apb_reset cfg_hold apb limits)
 fi
 
 period_ns=0.7407
-out=build/tb
 mkdir -p "$out"
-{ scripts/rtl_files.sh; echo tb/ice_tb.sv; echo tb/clock_gate_check.sv; } > "$out/files.f"
+if [ -n "$files" ]; then
+  cp "$files" "$out/files.f"
+else
+  { scripts/rtl_files.sh; echo tb/ice_tb.sv; echo tb/clock_gate_check.sv; } > "$out/files.f"
+fi
+plusargs=("+period_ns=$period_ns")
+if [ -n "$cases" ]; then
+  plusargs=("+cases=$cases" "${plusargs[@]}")
+fi
 
 # BUILD
 if [ $use_sim -eq 0 ]; then
@@ -51,9 +68,9 @@ for test in "${tests[@]}"; do
   start=$(date +%s%N)
   status=0
   if [ $use_sim -eq 1 ]; then
-    "$sim_script" "$out/files.f" ice_tb "$out/sim" "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
+    "$sim_script" "$out/files.f" ice_tb "$out/sim" "+test=$test" "${plusargs[@]}" > "$log" 2>&1 || status=$?
   else
-    "$out/obj/Vice_tb" "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
+    "$out/obj/Vice_tb" "+test=$test" "${plusargs[@]}" > "$log" 2>&1 || status=$?
   fi
   tenths=$(( ($(date +%s%N) - start) / 100000000 ))
   seconds=$(( tenths / 10 )).$(( tenths % 10 ))

@@ -24,11 +24,11 @@ name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
 # The clock gate checks reach inside the design, which the sign-off bench must
-# not, so they run as a second bench with the same nine runs.
+# not, so they run as a second bench with the same runs.
 [[extra_bench]]
 top = "ice_tb"
 files = ["tb/ice_tb.sv", "tb/clock_gate_check.sv"]
-plusargs = ["+test=workload", "+test=stalls", "+test=mods", "+test=straddle", "+test=pilots", "+test=core_reset", "+test=apb_reset", "+test=apb", "+test=limits"]
+plusargs = ["+test=workload", "+test=stalls", "+test=mods", "+test=straddle", "+test=pilots", "+test=core_reset", "+test=apb_reset", "+test=cfg_hold", "+test=apb", "+test=limits"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

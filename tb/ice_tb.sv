@@ -1232,6 +1232,46 @@ module ice_tb;
     run_session(1'b1);
   endtask
 
+  // APB RESET WITHOUT A REWRITE
+  // presetn alone before the first fill with an equalization pass, and no register written after
+  // it. The registers must read their reset values, while the later fills still run on the CTRL,
+  // CONFIG and NOISE that the core took before the reset.
+  task automatic apb_reset_settings_kept();
+    int first;
+    first = n_fills;
+    for (int f = n_fills - 1; f >= 0; f--) begin
+      if (fill_pass[f] >= 0) first = f;
+    end
+    if (first == 0 || first == n_fills) begin
+      fail("the case has no fill ahead of its first fill with an equalization pass");
+      return;
+    end
+    for (int f = first; f < n_fills; f++) begin
+      if (fill_reconf[f]) fail($sformatf("fill %0d rewrites CONFIG after the APB reset", f));
+    end
+
+    wait (fill_now == first - 1 && llr_in_fill);
+    llr_hold = 1'b1;
+    while (llr_in_fill) @(posedge clk);
+    mid_pclk();
+    $display("APB RESET before fill %0d at %0.3f ns, clk cycle %0d, no register written after it", first, $realtime, cycle);
+    pulse_apb_reset(APB_RESET_MIN);
+    apb_expect(ADDR_CTRL, 32'hFFFFFFFF, 32'h0, "CTRL after presetn");
+    apb_expect(ADDR_CONFIG, 32'hFFFFFFFF, 32'h0, "CONFIG after presetn");
+    apb_expect(ADDR_NOISE, 32'hFFFFFFFF, 32'h0, "NOISE after presetn");
+    wait_clk(SETTLE_CYCLES);
+    llr_hold = 1'b0;
+  endtask
+
+  task automatic run_cfg_hold();
+    apply_setup();
+    eq_mode = EQ_HIGH;
+    fork
+      run_session(1'b1);
+      apb_reset_settings_kept();
+    join
+  endtask
+
   task automatic run_core_reset();
     int kind;
     int length;
@@ -1776,6 +1816,7 @@ module ice_tb;
 
     case (test_name)
       "workload": run_workload();
+      "cfg_hold": run_cfg_hold();
       "stalls": run_replay(1'b1, EQ_RANDOM);
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
