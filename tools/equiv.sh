@@ -7,7 +7,8 @@ stages=$(realpath "$2")
 mkdir -p "$3"
 work=$(realpath "$3")
 platform=$FLOW_HOME/platforms/asap7
-sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# ICE_DESIGN names another design file, such as the patched copy's.
+sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${ICE_DESIGN:-design.json}")
 root=$PWD
 
 # LIBRARIES

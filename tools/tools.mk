@@ -7,3 +7,7 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4)
 LAYOUT_VERSION := $(shell laypnr --version 2>&1)
 # $(1) stage script
 layout = laypnr -exit $(1)
+
+# SPARE MAPPING
+# $(1) difference logic, $(2) mapped netlist, $(3) masters that may be used
+map_spares = gatesyn tools/map_spares.tcl $(1) $(2) fix_patch $(3)
