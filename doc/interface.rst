@@ -78,9 +78,7 @@ Registers
 ---------
 
 APB accesses take one wait state for registers and several for the
-coefficient window and ``H_DATA0``, whose data cross into ``clk``. Reads of
-unmapped addresses return 0, writes to them are ignored, and neither gives an
-error.
+coefficient window and ``H_DATA0``, whose data cross into ``clk``.
 
 ==========  ===========  ====  ============================================================
 Address     Name         Kind  Fields
@@ -107,6 +105,25 @@ Writing the low half of a ``COEF`` word stores it in a holding register. Writing
 the high half writes the whole word, the holding register below it. A read of
 either half reads the word from the macro.
 
+An address is unmapped when its word address (``apb_paddr[11:2]``) names no
+register of the table above and no ``COEF`` word. These are the byte addresses
+0x014 to 0x01C and 0x034 to 0x7FC. A read of an unmapped address returns 0 and
+a write to one changes nothing. Whether the access ends with an error depends
+on the revision, because release 1.2 adds the error as a metal-only fix on
+each shipped layout:
+
+==============================  ==============================================
+Revision                        Unmapped read or write
+==============================  ==============================================
+``ice``, ``ice_eco``            ends without an error, as in release 1.1
+``ice_fix``, ``ice_eco_fix``    ends with ``apb_pslverr`` high in the cycle in
+                                which ``apb_pready`` is high, after the one
+                                wait state of a register access
+==============================  ==============================================
+
+Writes to the read-only registers are ignored and end without an error in
+every revision.
+
 Access outcomes
 ---------------
 
@@ -120,11 +137,12 @@ same macro                                       access one cycle later; both co
 ``COEF`` write during a pass                     allowed; a pass uses the set it read at
                                                  its start
 ``H_DATA0`` read while ``BUSY``                  ``apb_pslverr``, data 0
-``COEF`` or ``H_DATA0`` access during a core     ends at once with ``apb_pslverr``
-reset
+``COEF`` access or ``H_DATA0`` read during a     ends at once with ``apb_pslverr``
+core reset
 core reset during such an access                 the access ends with ``apb_pslverr``
 ``presetn`` during such an access                the core finishes it, the result is
                                                  dropped
+``H_DATA0`` write during a core reset            ignored, without ``apb_pslverr``
 LLR beat while no cleared buffer is free         waits (``llr_ready`` low)
 tone beat while both Y buffers are busy          waits (``tone_ready`` low)
 smoother write and lane read on one H bank       the read goes first, the write waits in
