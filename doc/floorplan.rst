@@ -194,6 +194,25 @@ register group (clock, unit, gated or free branch), with the skew inside
 each group, and each SRAM pin's arrival and offset. The figures of the last
 run stand in ``runs/``.
 
+Padding trim
+~~~~~~~~~~~~
+
+The tree builder balances free registers against gated ones by padding their
+clock with chains of buffers that each drive one pin, and now and then it
+overshoots. With the SRAM clock gates it took
+``u_equalizer.second_2_copy[1]``, the select of 48 multiplier inputs, to
+26 ps past its group's mean, and that register launched the worst setup
+paths of the block (run 018).
+
+After the tree and before its repair, a register whose late arrival lies
+more than 15 ps past the mean of its group (clock, unit, gated or free
+branch, as the clock report groups them) loses the last buffer of its chain,
+and its clock pin takes the net one stage up. This is done only where that
+buffer drives the register alone and is itself driven alone, so a register
+on a shared leaf net is left as it is. The log names every trimmed
+register. The hold repair after the tree mends what the earlier clock costs
+at the register's loads.
+
 Routing
 -------
 
@@ -215,6 +234,26 @@ to each full adder an obstruction 5 nm larger than each of those cuts, so the
 router keeps its vias a track further off. The obstruction stays in the
 database, so the ECO stage's reroute keeps to it too.
 
+Threshold recovery
+~~~~~~~~~~~~~~~~~~
+
+The setup repair after the tree sizes all cells together and turns many of
+them to SLVT on paths that already met (55,554 swaps in run 018). On the
+global routes, after their repair, the flow takes back the ones that timing
+does not need (``flow/vt_recovery.tcl``). Such a cell becomes the LVT cell of
+the same footprint and pins, so neither placement nor routing changes.
+
+* A cell's slack is the worst late slack at its outputs over the loaded
+  corners.
+* Every SLVT cell with more than 40 ps of slack is swapped.
+* Every swapped cell that has fallen under 20 ps then goes back, round by
+  round, until none does (at most six rounds).
+
+A path through a swapped cell therefore keeps at least 20 ps by the flow's
+estimate, and a path through no swapped cell keeps its slack. The slower
+cells only add hold slack. In run 018, 14,886 cells went to LVT and 51 came
+back, and the SLVT share ended at 13.30%.
+
 ECO port margins
 ----------------
 
@@ -229,6 +268,181 @@ slack of four groups (LLR inputs, ``llr_ready``, equalized outputs,
 ``eq_ready``) to its metrics, and the final stage writes them at both
 budgets. The stage check in CI fails on a negative slack at the ECO budgets
 that the pending list does not give.
+
+Spare cells
+-----------
+
+From release 1.2 the base layout carries islands of spare gates for
+metal-only fixes (``flow/spares.tcl``). They are created right after global
+placement, so that the islands sit where the logic already lies, and the
+detailed placer legalizes them with everything else. Each island has its own
+tie cell (TIELOx1, RVT), which holds every input of the island low, and every
+output is left without a net. The gates and tie cells are marked dont_touch,
+so no later repair sizes, removes or buffers them.
+
+Reach
+~~~~~
+
+We model a fix as a path from a register through three spare levels (a
+decode term, an AND or OR term and the mux) and two levels of the existing
+logic that it joins, into a register. Every level is taken at the slowest
+master of the mix on a 5 um wire, except that the launch register drives a
+wire of length L into the island and the last level drives a wire of length
+L back out. ``scripts/spare_reach.py`` times this path from the SS Liberty
+(RVT, SDFHx1 at both ends) and the flow's signal wire RC (32.3 ohm/um and
+0.173 fF/um), with lumped loads, Elmore wire delay and the 5% derate on data.
+The path must meet 740 ps less the 25 ps of uncertainty, about 30 ps of
+clock OCV between launch and capture (see Clock insertion delay) and the
+release's setup target of 10 ps, which leaves 675 ps. Its output, with
+AO22x1 as the slowest stage:
+
+========  =========  ==========  ===========
+Wire L    Path (ps)  Slack (ps)  Worst slew
+(um)                             (ps)
+========  =========  ==========  ===========
+0         380.2      294.8       27
+25        477.5      197.5       73
+50        579.8      95.2        143
+75        677.5      -2.5        204
+100       780.1      -105.1      269
+========  =========  ==========  ===========
+
+The path meets with 74 um of wire at each end. Routes run about 1.25 times
+the Manhattan distance, so no logic should lie more than 59 um (Manhattan)
+from an island, and ``flow/spares.tcl`` places the islands to that reach.
+
+Islands
+~~~~~~~
+
+============  ============================================  =======  ======
+Names         Place                                         Islands  Sets
+                                                                     each
+============  ============================================  =======  ======
+s00 to s11    spine, the middle of each cell of a 6 x 2     12       1
+              grid (63.6 x 43.4 um cells)
+cn0 to cn7    north channels, half way up                   8        1
+cs0 to cs7    south channels, half way up                   8        1
+apb           the mean position of the APB logic            1        2
+out           5 um west of the output register region,      1        1
+              half way up it
+============  ============================================  =======  ======
+
+* The spine grid is the one with the fewest islands whose half cell width
+  and half cell height add up to no more than the reach (31.8 + 21.7 =
+  53.5 um). One row would take 13 islands and three rows 15.
+* A channel island lies at most 42 um along and 7 um across from any cell of
+  its channel.
+* The spine islands s04 and s10 fall on the coefficient macros and go to the
+  nearest rows beside them.
+* The APB island carries two sets, because the decode error fix of release
+  1.2 lands there (review row M2, about seven gates).
+
+Everything is found by query: the macros by master, the bands by the side of
+the core's middle on which they stand, the channels as gaps between
+neighbouring macros of a band, the APB logic by its instance names
+(``u_apb*``) and the output registers by their region. With
+``PICTURE_SPARES=1``, ``scripts/picture.tcl`` marks the spare cells on the
+picture of a layout.
+
+Mix
+~~~
+
+The mix holds the cells that a late fix usually needs: decode terms, AND and
+OR terms, a mux and a buffer.
+
+=============  ====  ==============================================
+Master (RVT)   Set   Use
+=============  ====  ==============================================
+INVx1          2     polarity, the select of a mux
+BUFx2          1     a long new wire
+NAND2x1        2     decode terms
+NOR2x1         2     decode terms
+NAND3x1        1     wider decode terms
+NOR3x1         1     wider decode terms
+AND2x2         1     AND term in true polarity
+OR2x2          1     OR term in true polarity
+AO21x1         1     a term ORed into a next state
+AOI21x1        1     the same, inverted
+OAI21x1        1     an enable on an OR term
+AO22x1         1     2:1 mux, with INVx1 on the select
+AOI22x1        1     2:1 mux, inverted
+=============  ====  ==============================================
+
+One set is 16 gates of 1.604 um2. The kit has no 2:1 mux, and AOI211,
+OAI211, OAI221 and AOI222 come only in sizes that the flow bars (review row
+M4). AND2, OR2 and BUF have no x1 size. We leave the XOR cells out, since a
+late fix rarely needs parity or a comparison.
+
+Number and area
+~~~~~~~~~~~~~~~
+
+The 30 islands hold 31 sets: 496 gates and 30 tie cells, 526 cells of
+51.0 um2.
+
+* Cell area. Release 1.1's release run 019 ended at 20,597.0 um2 against
+  the goal of 21,000 um2, a margin of 403 um2. The timing repair after the
+  tree moves the area by up to about 4,000 buffers from one netlist to the
+  next (run 015), some 290 um2 at BUFx2, so the spares must stay well under
+  the remaining 110 um2 or so. They take 51.0 um2.
+* Placed instances. The spares add 526 placed instances. Release 1.1's goal
+  of 128,000 is already missed at 132,534.
+
+Trial builds
+~~~~~~~~~~~~
+
+We built the current head's netlist and floorplan through the final stage
+three times at four threads: without spares (the layout is the same as at
+eight threads, with the figures of runs 018 and 019), with an earlier grid of
+34 islands at a 50 um pitch, and with the islands above. No spare lies on a
+timed path, and the placements before the timing repair hardly differ (1,689
+and 1,688 endpoints failing setup). The repairs then take different turns, so
+most of the differences below come from the repair and not from the spares.
+Setup and hold are the flow's figures at its last stage.
+
+================================  ==========  ==========  ==========
+Figure                            No spares   34 islands  30 islands
+================================  ==========  ==========  ==========
+spare cells                       0           594         526
+spare area (um2)                  0           57.6        51.0
+cell area (um2)                   20,597.0    20,336.1    20,191.0
+placed instances                  132,534     130,434     128,084
+placed, spares left out           132,534     129,840     127,558
+setup (ps)                        +11.7       +3.5        +0.9
+hold (ps)                         +5.8        +6.1        +6.3
+register mean, routed (ps)        347.0       393.5       365.2
+global route overflow (gcells)    17          40          40
+router DRC violations             0           0           0
+================================  ==========  ==========  ==========
+
+Both builds with spares end with less area and fewer cells, but with less
+setup slack than the release's +10 ps. In both the tree came out deeper, the
+padding trim found no register past 15 ps, and the worst paths start again at
+``u_equalizer.second_2_copy[1]``. The final netlist of the 30-island build was
+proved equal to the RTL, its scan chains shifted cleanly, and the early
+sign-off checks passed on its placed layout. The whole sign-off was not run
+on either build.
+
+Flip-flops
+~~~~~~~~~~
+
+We keep no spare flip-flops. A fix of release 1.2 changes the next-state
+logic of registers that already hold the state (review row M2). A spare flop
+would need a clock. Left off the tree it would be an unclocked flop outside
+the scan chains, and on the tree it would be a clock sink that a metal-only
+fix could not rewire, since the fix revisions freeze the clock tree. With
+dont_touch it would also stop the tree builder (review row M7). A fix that
+needs a new register is therefore not a metal-only fix.
+
+Names
+~~~~~
+
+Each gate is named ``spare_<island>_<kind>_<n>`` (``spare_s07_nand2_0``),
+each tie cell ``spare_<island>_tielo`` and its net ``spare_<island>_low``.
+A spare is free while its output has no net. A fix takes a free spare's
+inputs off the tie net and joins them and the output to the nets of the
+fix. Note that odb refuses to change the connections of a dont_touch
+instance, so the fix clears the flag on the spares it uses. The tie nets
+carry no dont_touch.
 
 Power grid
 ----------

@@ -1,17 +1,3 @@
-# Clock padding trim after the tree.
-#
-# The tree builder balances free registers against the gated ones by padding
-# their clock with chains of buffers that each drive one pin, and now and then
-# overshoots: with the SRAM clock gates it took u_equalizer.second_2_copy[1],
-# the select of 48 multiplier inputs, to 26 ps past its group's mean, and
-# that register launched the worst setup paths of the block (run 018).
-#
-# A register whose late arrival lies more than limit_ps past the mean of its
-# group (clock, unit, gated or free branch, as flow/clock_report.tcl groups
-# them) and whose clock net is the end of such a chain loses the chain's last
-# buffer: its clock pin takes the net one stage up. Registers on shared leaf
-# nets are left as they are. Each trimmed register is reported; hold repair
-# after the tree mends what the earlier clock costs at its loads.
 proc trim_clock_padding {limit_ps} {
     lassign [clock_sinks] flops srams
     set arrivals [dict create]

@@ -56,6 +56,9 @@ foreach blockage $eco_room {
     odb::dbBlockage_destroy $blockage
 }
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # CLOCK GATES BY REGION
 # A trial setting (runs/015-area-power-recovery.rst): the gates that
 # ICE_SPLIT_GATES names get a copy for each part of their registers, of

@@ -1,16 +1,3 @@
-# Threshold recovery: SLVT cells whose paths all keep ample setup slack go
-# back to LVT, the same cell one threshold up, with the same footprint and
-# pins, so that neither placement nor routing changes.
-#
-# The setup repair after the tree sizes all cells together and turns many to
-# SLVT on paths that already met; this takes back those that the timing does
-# not need. A cell's slack is the worst late slack at its outputs over the
-# loaded corners. Every SLVT cell above keep_ps is swapped; then every swapped
-# cell that has fallen under floor_ps goes back, round by round, until none
-# has. A path through a swapped cell therefore keeps at least floor_ps, and a
-# path through no swapped cell keeps its slack. Slower cells only add hold
-# slack.
-
 proc vt_cell_slack {inst} {
     set worst ""
     foreach iterm [$inst getITerms] {

@@ -197,13 +197,30 @@ def placed_cells(layout):
     return [master for master, *_ in layout["components"].values() if not master.startswith(PHYSICAL_ONLY)]
 
 
-def check_instances_goal(results, layout):
+def spare_notes(layout, lefs, placed):
+    """Spare cells (spare_*), which the placed figure includes, counted apart."""
+    spares = [master for name, (master, *_) in layout["components"].items() if name.startswith("spare_")]
+    if not spares:
+        return ["no spare cells"]
+    try:
+        sizes = lef_sizes(lefs)
+    except (OSError, ValueError, IndexError) as error:
+        return [f"{len(spares)} spare cells, area unknown (LEF unreadable: {error})"]
+    unknown = sorted({master for master in spares if master not in sizes})
+    if unknown:
+        return [f"{len(spares)} spare cells, area unknown (no LEF size for {', '.join(unknown[:4])})"]
+    area = sum(sizes[master][0] * sizes[master][1] for master in spares)
+    return [f"{len(spares)} of them spare cells with their tie cells, {area:.1f} um2",
+            f"{placed - len(spares)} placed cells without the spares"]
+
+
+def check_instances_goal(results, layout, lefs):
     key = "placed_instances_goal"
     if unplaced(results, key, layout):
         return
     count = len(placed_cells(layout))
     results.report(key, count <= PLACED_INSTANCES_GOAL, str(count), LIMITS[key],
-                   ["placed cells, macros in, taps and fill out"])
+                   ["placed cells, macros in, taps and fill out"] + spare_notes(layout, lefs, count))
 
 
 def check_slvt_goal(results, layout):
@@ -362,7 +379,7 @@ def main():
                   "aspect_ratio": lambda: check_aspect(results, layout),
                   "slvt_share": lambda: check_slvt(results, layout),
                   "pin_plan": lambda: check_pins(results, layout),
-                  "placed_instances_goal": lambda: check_instances_goal(results, layout),
+                  "placed_instances_goal": lambda: check_instances_goal(results, layout, args.lef),
                   "slvt_goal": lambda: check_slvt_goal(results, layout)}
         for key in LAYOUT_KEYS:
             if key not in keys:

@@ -23,5 +23,18 @@ set area {}
 if {[info exists ::env(PICTURE_AREA)]} {
     set area [list -area $::env(PICTURE_AREA)]
 }
+# PICTURE_SPARES=1 marks the spare cells (spare_*) and leaves the clock wires
+# out, so that the islands show.
+set spares [expr {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)}]
+if {$spares} {
+    lappend hidden -display_option [list Nets/Clock false]
+}
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
-save_image -resolution $resolution {*}$area {*}$hidden $::env(PICTURE_PNG)
+set save [list save_image -resolution $resolution {*}$area {*}$hidden $::env(PICTURE_PNG)]
+
+# Highlights exist only in the GUI, so a picture with them is taken there.
+if {$spares} {
+    gui::show "select -type Inst -name spare_* -highlight 4\n$save" false
+} else {
+    {*}$save
+}
