@@ -50,7 +50,7 @@ $(BUILD)/2_floorplan.sig: $(BUILD)/1_synth.v flow/floorplan.py flow/pins.py flow
         flow/macros.tcl flow/pdn.tcl flow/scan.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk FORCE
 	$(call signature,$(LAYOUT_VERSION) $(CORE_UM))
 
-$(BUILD)/3_place.sig: $(BUILD)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow/clock_gates.tcl flow/settings.tcl \
+$(BUILD)/3_place.sig: $(BUILD)/2_floorplan.odb flow/place.tcl flow/spares.tcl flow/scan.tcl flow/clock_gates.tcl flow/settings.tcl \
         flow/metrics.tcl constraints/func.sdc tools/tools.mk FORCE
 	$(call signature,$(LAYOUT_VERSION) $(ICE_SPLIT_GATES))
 
@@ -113,8 +113,8 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.gds.sig
 # HAND-OFF VIEWS
 # Liberty and SPEF at each corner, abstract LEF, the constraints of each mode,
 # netlist, GDS and the routed database. One session for each corner and one for
-# the shift mode. 'make views' writes them for both revisions.
-views: views-ice eco-views
+# the shift mode. 'make views' writes them for all four revisions.
+views: views-ice eco-views fix-views
 
 views-ice: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	for view in ss:func ff:func ss:shift; do \
@@ -132,7 +132,7 @@ views-ice: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 # not give make -j. SIGNOFF_FLAGS = --release runs the release bars.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-signoff: signoff-ice eco-signoff
+signoff: signoff-ice eco-signoff fix-signoff
 
 signoff-ice: views-ice
 	signoff run signoff/ice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ice
@@ -158,3 +158,5 @@ clean:
 	rm -rf $(BUILD)
 
 include eco/eco.mk
+include eco/decode_error/fix.mk
+include eco/fix.mk

@@ -15,6 +15,7 @@ python3 tests/unit/test_check_clock_freeze.py
 python3 tests/unit/test_pin_order.py
 python3 tests/unit/test_check_sdc_pair.py
 python3 tests/unit/test_check_supply_freeze.py
+python3 tests/unit/test_fix_patch.py
 
 step "sign-off: lock, design, bench, mutants, coverage"
 signoff run signoff/ice.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function
@@ -50,5 +51,14 @@ step "ECO revision through its reroute, its clock freeze, constraint pair and po
 make eco-final eco-check
 python3 scripts/check_stage.py build/ice_eco/6_final.metrics --checks build/ice_eco/6_final.checks --stage eco_final \
     --margins port --figures cells_added,cells_resized,cells_moved,cells_removed,nets_rerouted
+
+step "metal-only fix on the base: patched copy, its design and bench, the fix stage"
+make fix-src
+signoff run signoff/ice_fix.toml --only design,bench -j 8 --out build/signoff/ci-fix
+make fix-bench-check
+make ice_fix-final ice_fix-check
+python3 scripts/check_stage.py build/ice_fix/6_final.metrics --checks build/ice_fix/6_final.checks --stage fix_final \
+    --margins "" --figures spares_used,nets_rerouted
+ICE_DESIGN=build/fix/design.json tools/equiv.sh build/ice_fix/6_final.v build/fix/1_synth/stages build/equiv_fix
 
 step "done"
