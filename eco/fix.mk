@@ -22,7 +22,8 @@ $(FIX)/1_synth.v: $(FIX)/1_synth.sig
 	$(call synthesize,$@,$(FIX)/1_synth,constraints/func.sdc,$(FIX_SOURCES)) > $(FIX)/logs/1_synth.log 2>&1
 
 # $(1) revision, $(2) its start's build folder, $(3) the revision's function
-# constraints, $(4) views script, $(5) sign-off configuration
+# constraints, $(4) views script, $(5) sign-off configuration, $(6) the check
+# of its constraints against the base's, if they differ
 define fix_revision
 $(1)_BUILD := build/$(1)
 
@@ -75,15 +76,25 @@ $(1)-check: $$($(1)_BUILD)/6_final.odb
 	$$(PYTHON) scripts/check_clock_freeze.py --base $$($(1)_BUILD)/clock/start_ss.txt $$($(1)_BUILD)/clock/start_ff.txt \
 	    --eco $$($(1)_BUILD)/clock/fix_ss.txt $$($(1)_BUILD)/clock/fix_ff.txt
 	$$(PYTHON) scripts/check_supply_freeze.py --base $(2)/6_final.def --eco $$($(1)_BUILD)/6_final.def
+	$(6)
 
-$(1)-signoff: $(1)-views $(1)-check
+# The checks at RTL run on the patched copy.
+$(1)-signoff: $(1)-views $(1)-check $(FIX)/files.f
 	signoff run signoff/$(5).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) --out build/signoff/$(5)
 	scripts/run_scan_sim.sh $$($(1)_BUILD)/6_final.v $$(BUILD)/scan_chains.txt build/scan/$(1)
+	ICE_DESIGN=$(FIX)/design.json ICE_TB=$(FIX_SRC)/tb scripts/run_xcheck.sh
+	scripts/run_bench.sh --files $(FIX)/files.f --out $(FIX)/bench --cases $(FIX_SRC)/tests/cases workload decode
+	ICE_DESIGN=$(FIX)/design.json ICE_TB=$(FIX_SRC)/tb scripts/run_latency.sh
+	$$(PYTHON) scripts/check_targets.py --def $$($(1)_BUILD)/6_final.def --signoff-report build/signoff/$(5)/report.json
 	ICE_DESIGN=$(FIX)/design.json tools/equiv.sh $$($(1)_BUILD)/6_final.v $(FIX)/1_synth/stages build/equiv_$(1)
 endef
 
-$(eval $(call fix_revision,ice_fix,$(BUILD),constraints/func.sdc,flow/views.tcl,ice_fix))
-$(eval $(call fix_revision,ice_eco_fix,$(BUILD_ECO),constraints/eco/func.sdc,eco/views.tcl,ice_eco_fix))
+ECO_SDC_PAIR := $(PYTHON) scripts/check_sdc_pair.py --base constraints/func.sdc --eco constraints/eco/func.sdc \
+    --base constraints/shift.sdc --eco constraints/eco/shift.sdc --require constraints/eco/func.sdc \
+    --budget llr_inputs=400 --budget llr_ready=400 --budget eq_outputs=370 --budget eq_ready=370
+
+$(eval $(call fix_revision,ice_fix,$(BUILD),constraints/func.sdc,flow/views.tcl,ice_fix,))
+$(eval $(call fix_revision,ice_eco_fix,$(BUILD_ECO),constraints/eco/func.sdc,eco/views.tcl,ice_eco_fix,$$(ECO_SDC_PAIR)))
 
 fix-final: ice_fix-final ice_eco_fix-final
 fix-views: ice_fix-views ice_eco_fix-views

@@ -17,11 +17,16 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 # TIMING ECO
 # Setup, hold and the slew and load limits are repaired on extracted wires.
 # Each round sizes or adds cells, routes only the nets that it touched and
-# extracts again, and a round that loses is taken back. No cell changes its
-# threshold voltage, so that the SLVT share stays where the tree left it.
+# extracts again, and a round that loses is taken back. With the spare cells
+# the tree came out one level deeper, and at the default area price and
+# without threshold swaps the repair stopped at +1 ps. Here a period
+# percent may cost up to 10% of area, threshold swaps are allowed (the SLVT
+# share rose from 15.21% to 15.48% in the trial), and rounds with small
+# gains are kept (runs/020-spares-and-fix.rst).
 set rules [list -ext_model_file $platform/rcx_patterns.rules]
-repair_routed_timing -rounds 4 -setup_margin 3 -hold_margin 3 -extract_args $rules \
-    -repair_args {-skip_vt_swap} -route_args {-droute_end_iter 64}
+set_opt_config -area_per_period 10
+repair_routed_timing -rounds 6 -setup_margin 12 -hold_margin 3 -all_gains -level -extract_args $rules \
+    -route_args {-droute_end_iter 64}
 
 # REPORTS
 extract_parasitics -for_timing {*}$rules

@@ -13,6 +13,7 @@ BUILD = Path("build/ice")
 LAYOUT_KEYS = ["utilization", "aspect_ratio", "slvt_share", "pin_plan", "placed_instances_goal", "slvt_goal",
                "route_overflow"]
 BENCH_KEYS = ["llr_to_write_cycles", "read_to_output_cycles", "symbol_rate"]
+SIGNOFF_KEYS = ["setup_goal"]
 
 UTILIZATION_PCT = 66.0
 UTILIZATION_TOLERANCE_PCT = 1.0
@@ -26,6 +27,9 @@ SLVT_SHARE_PCT = 25.0
 # overflow, which detailed routing must not be left to clear.
 PLACED_INSTANCES_GOAL = 128000
 SLVT_GOAL_PCT = 20.0
+# Release 1.1's setup goal, read from the sign-off's own timing at SS in the
+# function mode.
+SETUP_GOAL_NS = 0.010
 LLR_TO_WRITE_CYCLES = 12
 READ_TO_OUTPUT_CYCLES = 24
 LANE_ITERATION_CYCLES = 36720
@@ -38,6 +42,7 @@ LIMITS = {
     "placed_instances_goal": f"<={PLACED_INSTANCES_GOAL}",
     "slvt_goal": f"<={SLVT_GOAL_PCT:g}%",
     "route_overflow": "0",
+    "setup_goal": f">={1000 * SETUP_GOAL_NS:g}ps",
     "llr_to_write_cycles": f"<={LLR_TO_WRITE_CYCLES}",
     "read_to_output_cycles": f"<={READ_TO_OUTPUT_CYCLES}",
     "symbol_rate": f"<={LANE_ITERATION_CYCLES}",
@@ -257,6 +262,19 @@ def check_overflow(results, path):
                    [f"{len(entries)} gcells over capacity by {tracks} tracks in {path}"])
 
 
+def check_setup_goal(results, path):
+    key = "setup_goal"
+    try:
+        figures = json.loads(Path(path).read_text())["figures"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        return results.report(key, False, "none", LIMITS[key], [f"sign-off report unreadable ({path}: {error})"])
+    if "setup_slack_func_SS_ns" not in figures:
+        return results.report(key, False, "none", LIMITS[key], [f"{path} has no setup_slack_func_SS_ns"])
+    slack = float(figures["setup_slack_func_SS_ns"])
+    results.report(key, slack >= SETUP_GOAL_NS, f"{1000 * slack:+.1f}ps", LIMITS[key],
+                   [f"setup slack at SS in func, {path}"])
+
+
 def pin_edge(x, y, die):
     if x <= die[0] + 1:
         return "west"
@@ -360,13 +378,16 @@ def main():
                         help="bench logs: the workload run and the runs with the latency probe")
     parser.add_argument("--congestion", default=str(BUILD / "5_route.congestion.rpt"),
                         help="the global route's congestion report")
+    parser.add_argument("--signoff-report", default="build/signoff/ice/report.json",
+                        help="the sign-off's report.json, for the setup goal")
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--only", default="all", help="layout, bench, all, or keys separated by commas")
+    parser.add_argument("--only", default="all", help="layout, bench, signoff, all, or keys separated by commas")
     args = parser.parse_args()
 
-    groups = {"all": LAYOUT_KEYS + BENCH_KEYS, "layout": LAYOUT_KEYS, "bench": BENCH_KEYS}
+    groups = {"all": LAYOUT_KEYS + BENCH_KEYS + SIGNOFF_KEYS, "layout": LAYOUT_KEYS, "bench": BENCH_KEYS,
+              "signoff": SIGNOFF_KEYS}
     keys = [key for word in args.only.split(",") for key in groups.get(word, [word])]
-    unknown = [key for key in keys if key not in LAYOUT_KEYS + BENCH_KEYS]
+    unknown = [key for key in keys if key not in LAYOUT_KEYS + BENCH_KEYS + SIGNOFF_KEYS]
     if unknown:
         parser.error(f"unknown target {', '.join(unknown)}")
 
@@ -400,6 +421,10 @@ def main():
             check_latency(results, logs, unreadable, "read_to_output_cycles", READ_TO_OUTPUT_CYCLES)
         if "symbol_rate" in keys:
             check_symbol_rate(results, logs, unreadable)
+
+    if "setup_goal" in keys:
+        print(f"# sign-off {args.signoff_report}")
+        check_setup_goal(results, args.signoff_report)
 
     return 1 if results.failed else 0
 

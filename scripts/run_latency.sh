@@ -16,7 +16,7 @@ fi
 period_ns=0.7407
 out=build/latency
 mkdir -p "$out"
-{ scripts/rtl_files.sh; echo tb/ice_tb.sv; echo tb/latency_probe.sv; } > "$out/files.f"
+{ scripts/rtl_files.sh; echo "${ICE_TB:-tb}/ice_tb.sv"; echo "${ICE_TB:-tb}/latency_probe.sv"; } > "$out/files.f"
 
 # RUNS
 # Two threads are enough for one bench and leave room for the flow beside it.

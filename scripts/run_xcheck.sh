@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 out=build/tb/xcheck
 mkdir -p "$out"
-{ scripts/rtl_files.sh; echo tb/x_check.sv; } > "$out/files.f"
+{ scripts/rtl_files.sh; echo "${ICE_TB:-tb}/x_check.sv"; } > "$out/files.f"
 
 status=0
 "${SIM_SCRIPT:-tools/run_sim.sh}" "$out/files.f" ice_xcheck_tb "$out" "$@" > "$out/xcheck.log" 2>&1 || status=$?

@@ -28,13 +28,13 @@ keep = ["logic", "clock_tree", "outline", "ports", "placement"]
 layers = ["M8", "M9", "V7", "V8"]
 # The SRAMs and every other cell of the base keep their places and
 # orientations, but for the cells that the ECO's timing repair removes: in
-# release 1.1's layout an input buffer and a hold buffer
-# (runs/018-sram-clock-gates.rst). The power grid
+# release 1.2's base an input buffer and a hold buffer
+# (runs/020-spares-and-fix.rst). The power grid
 # below M8 is compared by the project's own check
 # (scripts/check_supply_freeze.py, make eco-check), since the layers M1 to M7
 # also carry the signal wires that the ECO reroutes.
-except = ["input13480", "hold52300"]
-reason = "the ECO's timing repair removes the input buffer input13480 and the hold buffer hold52300, and moves no cell of the base"
+except = ["input13480", "hold128475"]
+reason = "the ECO's timing repair removes the input buffer input13480 and the hold buffer hold128475, and moves no cell of the base"
 
 # Release 1.1 goals: cell area and workload power of the base, held on the ECO too.
 [[goal]]
@@ -45,12 +45,13 @@ max = 21000
 figure = "power_mw"
 max = 280.0
 
-# 3% of the base's 132,534 placed instances (macros in, taps and fill out),
-# run 018: 0.03 x 132,534 = 3,976.0 (release 1.0: 4,319 of 143,985).
+# 3% of the base's 128,208 placed instances (macros and spare cells in,
+# taps and fill out), run 020: 0.03 x 128,208 = 3,846.2 (release 1.1:
+# 3,976 of 132,534).
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_resized + cells_moved"
-max = 3976
+max = 3846
 
 [[macro]]
 name = "fakeram_256x128"

@@ -93,16 +93,20 @@ class CheckTargets(unittest.TestCase):
         write_def(self.dir / "good.def", GOOD_CELLS, planned_pins())
         write_log(self.dir / "good.log", GOOD_FIGURES)
         (self.dir / "congestion.rpt").write_text("")
+        (self.dir / "report.json").write_text('{"figures": {"setup_slack_func_SS_ns": 0.0175}}')
+        (self.dir / "late.json").write_text('{"figures": {"setup_slack_func_SS_ns": 0.0084}}')
+        (self.dir / "other.json").write_text('{"figures": {"hold_slack_ns": 0.005}}')
 
     def tearDown(self):
         self.folder.cleanup()
 
     def run_check(self, only, layout="good.def", plan="plan.json", logs=("good.log",), pending="pending",
-                  congestion="congestion.rpt"):
+                  congestion="congestion.rpt", report="report.json"):
         command = [sys.executable, str(SCRIPT), "--only", only, "--def", str(self.dir / layout),
                    "--start-def", str(self.dir / layout),
                    "--floorplan", str(self.dir / plan), "--lef", str(self.dir / "cells.lef"),
                    "--pending", str(self.dir / pending), "--congestion", str(self.dir / congestion),
+                   "--signoff-report", str(self.dir / report),
                    "--bench-log"] + [str(self.dir / log) for log in logs]
         run = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
         verdicts = {}
@@ -123,8 +127,18 @@ class CheckTargets(unittest.TestCase):
     def test_all_pass(self):
         verdicts, returncode, output = self.run_check("all")
         self.assertEqual(set(verdicts.values()), {"PASS"}, output)
-        self.assertEqual(len(verdicts), 10, output)
+        self.assertEqual(len(verdicts), 11, output)
         self.assertEqual(returncode, 0, output)
+
+    # SIGN-OFF
+    def test_setup_goal_missed(self):
+        self.expect("setup_goal", "FAIL", 1, report="late.json")
+
+    def test_setup_goal_without_figure(self):
+        self.expect("setup_goal", "FAIL", 1, report="other.json")
+
+    def test_setup_goal_without_report(self):
+        self.expect("setup_goal", "FAIL", 1, report="missing.json")
 
     # LAYOUT
     def test_utilization_low(self):
