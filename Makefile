@@ -22,7 +22,7 @@ CORE_UM := 381.456 254.88
 # SRAM clock pins lead the register mean by this much at SS (doc/floorplan.rst).
 SRAM_OFFSET_PS := 70
 
-.PHONY: all synth floorplan place cts route eco final gds views early check picture signoff signoff-ice views-ice clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views early check picture spares-picture signoff signoff-ice views-ice clean FORCE
 all: final
 
 synth: $(BUILD)/1_synth.v
@@ -153,6 +153,11 @@ early: $(BUILD)/3_place.odb
 picture: $(BUILD)/6_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$(BUILD)/6_final.png \
 	    openroad -exit -no_init scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+# The base with its spare cells marked.
+spares-picture: $(BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$(BUILD)/6_final_spares.png PICTURE_SPARES=1 \
+	    openroad -exit -no_init scripts/picture.tcl > $(BUILD)/logs/picture_spares.log 2>&1
 
 clean:
 	rm -rf $(BUILD)

@@ -28,7 +28,7 @@ define fix_revision
 $(1)_BUILD := build/$(1)
 
 $$($(1)_BUILD)/6_final.sig: $(2)/6_final.odb $(2)/6_final.v $(2)/6_final.def $(FIX)/1_synth.v flow/fix_patch.py \
-        eco/fix.tcl tools/map_spares.tcl flow/settings.tcl flow/metrics.tcl $(3) tools/tools.mk FORCE
+        eco/fix.tcl eco/fix_paths.tcl tools/map_spares.tcl flow/settings.tcl flow/metrics.tcl $(3) tools/tools.mk FORCE
 	$$(call signature,$$(LAYOUT_VERSION) $$(SYNTHESIS_VERSION))
 
 $$($(1)_BUILD)/6_final.odb $$($(1)_BUILD)/6_final.def $$($(1)_BUILD)/6_final.v $$($(1)_BUILD)/6_final.spef &: \
@@ -44,6 +44,10 @@ $$($(1)_BUILD)/6_final.odb $$($(1)_BUILD)/6_final.def $$($(1)_BUILD)/6_final.v $
 	    --liberty $$(FIX_LIBERTY) --json $$($(1)_BUILD)/fix_patch.json --mapped $$($(1)_BUILD)/fix_mapped.v \
 	    --tcl $$($(1)_BUILD)/fix_patch.tcl >> $$($(1)_BUILD)/logs/6_patch.log
 	ICE_BUILD=$$($(1)_BUILD) ICE_FIX_SDC=$(3) $$(call layout,eco/fix.tcl) > $$($(1)_BUILD)/logs/6_final.log 2>&1
+	for sdc in $(3) $(subst func,shift,$(3)); do \
+	    ICE_BUILD=$$($(1)_BUILD) ICE_FIX_SDC=$$$$sdc $$(call layout,eco/fix_paths.tcl) \
+	        > $$($(1)_BUILD)/logs/6_paths_$$$$(basename $$$$sdc .sdc).log 2>&1 || exit 1; \
+	done
 
 $$($(1)_BUILD)/6_final.gds.sig: $$($(1)_BUILD)/6_final.def scripts/def_to_gds.py FORCE
 	$$(call signature,$$(shell $$(PYTHON_KLAYOUT) -c 'import klayout.db; print(klayout.db.__version__)' 2>&1))
@@ -95,6 +99,14 @@ ECO_SDC_PAIR := $(PYTHON) scripts/check_sdc_pair.py --base constraints/func.sdc 
 
 $(eval $(call fix_revision,ice_fix,$(BUILD),constraints/func.sdc,flow/views.tcl,ice_fix,))
 $(eval $(call fix_revision,ice_eco_fix,$(BUILD_ECO),constraints/eco/func.sdc,eco/views.tcl,ice_eco_fix,$$(ECO_SDC_PAIR)))
+
+# The APB spare island of ice_fix: the spares that the fix uses and their new
+# nets, marked.
+fix-picture: $(ice_fix_BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ice_fix_BUILD)/6_final.def PICTURE_PNG=$(ice_fix_BUILD)/6_final_fix.png \
+	    PICTURE_AREA="305 104 335 120" PICTURE_RESOLUTION=0.04 PICTURE_NETS="fix_*" \
+	    PICTURE_CELLS="$$(awk 'NR > 1 {print $$1}' $(ice_fix_BUILD)/6_final.spares)" \
+	    openroad -exit -no_init scripts/picture.tcl > $(ice_fix_BUILD)/logs/picture.log 2>&1
 
 fix-final: ice_fix-final ice_eco_fix-final
 fix-views: ice_fix-views ice_eco_fix-views

@@ -224,12 +224,6 @@ close $out
 # PARASITICS AND REPORTS
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
-set fix_nets [get_nets fix_*]
-foreach corner {ss ff} {
-    report_checks -path_delay max -through $fix_nets -corner $corner -fields {fanout cap slew} -digits 1 \
-        > $build/6_final.fix_${corner}_setup.rpt
-    report_checks -path_delay min -through $fix_nets -corner $corner -digits 1 > $build/6_final.fix_${corner}_hold.rpt
-}
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $build/6_final.paths.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $build/6_final.hold.rpt
 report_tns

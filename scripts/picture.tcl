@@ -32,9 +32,22 @@ if {$spares} {
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
 set save [list save_image -resolution $resolution {*}$area {*}$hidden $::env(PICTURE_PNG)]
 
-# Highlights exist only in the GUI, so a picture with them is taken there.
+# PICTURE_CELLS and PICTURE_NETS name cells and nets (patterns allowed) to
+# mark, such as the spares that a fix uses and its new nets.
+set marks {}
 if {$spares} {
-    gui::show "select -type Inst -name spare_* -highlight 4\n$save" false
+    lappend marks "select -type Inst -name spare_* -highlight 4"
+}
+if {[info exists ::env(PICTURE_CELLS)]} {
+    foreach name $::env(PICTURE_CELLS) { lappend marks "select -type Inst -name $name -highlight 1" }
+}
+if {[info exists ::env(PICTURE_NETS)]} {
+    foreach name $::env(PICTURE_NETS) { lappend marks "select -type Net -name $name -highlight 1" }
+}
+
+# Highlights exist only in the GUI, so a picture with them is taken there.
+if {[llength $marks]} {
+    gui::show "[join $marks \n]\n$save" false
 } else {
     {*}$save
 }
