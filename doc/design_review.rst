@@ -5,7 +5,10 @@ The plan was reviewed before design work by readers who had no part in it and
 worked only from the requirements and the plan. Each fault below was shown
 with a concrete failing case. A second round of cases came later, also from
 reading the plan; those rows start with S. Rows that start with L come from
-the layouts of releases 1.0 and 1.1 and changed the RTL. The table keeps each fault, the fix
+the layouts of releases 1.0 and 1.1 and changed the RTL. Rows M1 to M8 are
+the review of the plan's release 1.2 section (spare cells and a metal-only
+fix), and rows N1 to N5 what our own review of its detailed design and of
+run 020 found. The table keeps each fault, the fix
 that the specification now carries, and the test or run that covers it.
 Where a cover has not run yet, the last column says so.
 
@@ -192,3 +195,125 @@ Where a cover has not run yet, the last column says so.
        workload; release 1.1's release run 019 on commit ``87f8cef``:
        SIGNOFF PASS on both revisions, 159.7 mW on the workload (126.4 mW
        in the SRAMs).
+   * - M1
+     - ``ice_eco`` built on the fixed database: an APB read of 0x014 gives
+       ``apb_pslverr`` = 1 there and 0 in the frozen RTL, so the ECO is no
+       longer proved equal to the frozen RTL as the ECO rules ask.
+     - serious
+     - ``ice_eco`` stays the I/O ECO on ``ice``, proved equal to ``rtl/``.
+       The metal-only fix runs on each shipped database as a revision of its
+       own, ``ice_fix`` on ``ice`` and ``ice_eco_fix`` on ``ice_eco``, each
+       proved equal to the patched copy (``build/fix``).
+     - Sign-off ``equiv`` and ``rtl`` of ``ice_eco`` against ``rtl/`` and of
+       both fixes against the patched copy, with ``tools/equiv.sh`` on each;
+       record runs 021 of all four configurations. The one release run of
+       all four has not run yet.
+   * - M2
+     - Copying the whole fan-in cone of ``apb_pslverr`` takes about 19
+       register bits and 25 to 30 gates of types the spare mix lacks,
+       against about 12 spares beside the APB logic.
+     - serious
+     - ``flow/fix_patch.py`` rebuilds only the changed next state over
+       existing nets (the old next state among them) and maps that onto the
+       spare masters alone.
+     - Run 020: one changed register, a basis of seven existing nets, six
+       spares of the APB island within 8.2 um, 14 nets rerouted; sign-off
+       ``equiv`` of the fixed netlist to the patched synthesis in run 021.
+   * - M3
+     - 1% spares (about 1,100 cells, about 145 um2 with ties) plus a repair
+       swing of up to 4,000 buffers can take the base past its 21,000 um2
+       goal, whose margin was 403 um2.
+     - serious
+     - The floorplan notes derive the number from the reach and the area
+       margin: 526 cells, 51.0 um2. Area was checked on trial builds first.
+     - Run 020's trials (20,191.0 and 20,200.1 um2); the ``cell_area_um2``
+       goal at sign-off of ``ice`` in run 021.
+   * - M4
+     - The plan's spare list names MUX2, which the kit lacks, and OAI211,
+       OAI221 and AOI222 exist only in sizes that the flow bars.
+     - minor
+     - Spare masters are taken at sizes the flow allows; AO22 or AOI22 with
+       an inverter stands for a multiplexer.
+     - The floorplan notes, "Mix", list the 13 masters; the mapping of run
+       020 used only them.
+   * - M5
+     - A write to ``H_DATA0`` during a core reset: the outcomes table said
+       any ``H_DATA0`` access ends with ``apb_pslverr``, the RTL errs only on
+       a read, and the new rule gives a write to a read-only register no
+       error.
+     - minor
+     - The interface's row now reads ``COEF`` access or ``H_DATA0`` read,
+       and a row for the write was added.
+     - Patched bench run ``decode``: an ``H_DATA0`` read during a core reset
+       errs with data 0, a write has no error.
+   * - M6
+     - ``ice_eco``'s ``[frozen] except`` names and its 3% ceiling came from
+       release 1.1's layout; the rebuilt base renumbers repair cells.
+     - minor
+     - Both were derived again from run 020's base: ``input13480`` and
+       ``hold128475``, 3,846 of 128,208 placed instances.
+     - Sign-off ``frozen`` and ``goals`` of ``ice_eco`` in run 021.
+   * - M7
+     - Spare flip-flops kept with dont_touch stop the clock tree builder.
+     - minor
+     - No spare flip-flops are kept (the floorplan notes, "Flip-flops"); the
+       spare gates are dont_touch.
+     - The tree stage log of run 020's base (no ODB-0370).
+   * - M8
+     - The bench patch is a diff against ``tb/``, which may change for new
+       tests, so a bench edit could break the patch unseen until the
+       release run.
+     - minor
+     - The patches apply with no fuzz, and CI builds the patched copy and
+       runs ``signoff run signoff/ice_fix.toml --only design,bench``.
+     - CI (``scripts/ci.sh``); seen once when the bench gained run
+       ``cfg_hold``: the patch stopped with a failed hunk until it was made
+       again.
+   * - N1
+     - The spares sit in the placement from global placement on, and the
+       tree came out one level deeper (11 levels, 1,742 buffers). Its repair
+       began 48 ps short and stopped at -42.7 ps, and the base fell from
+       +17.5 to +3.1 ps of setup in the sign-off, against release 1.1's goal
+       of +10 ps.
+     - serious
+     - The routed repair got threshold swaps and an area price (trial tJ of
+       run 020): +8.4 ps in the sign-off. The goal stays open as
+       ``setup_goal`` after three attempts.
+     - Run 020's trials; the target check reads the sign-off report
+       (``setup_goal``).
+   * - N2
+     - The difference logic rests on random simulation of both netlists. A
+       rare condition can hide from one set of patterns: in run 020 two
+       rounds of fresh patterns each contradicted the basis found before.
+     - serious
+     - The basis is checked on fresh patterns until none contradicts it,
+       the mapped patch is checked once more on another set, and the fixed
+       netlist must pass the sign-off's equivalence proofs.
+     - ``tests/unit/test_fix_patch.py`` (a wrong patch is rejected, an
+       unchanged design stops the stage); sign-off ``equiv`` and ``rtl`` of
+       both fixes in run 021.
+   * - N3
+     - The patched bench expects ``apb_pslverr`` on reserved addresses in
+       the ``apb`` run, so the release 1.1 bench fails on the patched RTL,
+       the clock gate bench too if it keeps the old files.
+     - minor
+     - Both fix configurations run the patched copy's bench, their clock
+       gate bench included.
+     - ``signoff run signoff/ice_fix.toml --only design,bench`` in CI.
+   * - N4
+     - One tie cell holds all 38 inputs of its island (76 on the APB
+       island, which has two sets). The repair
+       warns that such tie outputs hold too many pins (RSZ-9918) and leaves
+       them, so a long tie net could miss a slew limit.
+     - minor
+     - The islands are compact (one row run each), and the tie nets are
+       short. No limit is broken.
+     - The flow's limit report (``limit_violations 0``) and the sign-off's
+       ``electrical`` check in run 021.
+   * - N5
+     - The channel islands add cells in the pin channels, where the global
+       route already overflowed: 40 tracks against 17 in release 1.1.
+     - minor
+     - Detailed routing clears it (0 router violations). The goal stays
+       open in ``signoff/pending`` with its new figure.
+     - Run 020's base; the target check's ``route_overflow``.
