@@ -472,6 +472,10 @@ block's own, so the block aims at a third of the limit.
 Current
 ~~~~~~~
 
+The currents are estimates, since the SRAM power rests on the
+specification's 3.5 mW for each macro and on the kit's typical-only SRAM
+views.
+
 * SRAMs: 7.3 mW each in the sign-off's power run (run 007), 3.5 mW of it added
   to the typical view's figure so that every macro counts as active. That is
   10.4 mA a macro, 7.4 uA/um2 over a band macro (16.72 x 84 um) and

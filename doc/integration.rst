@@ -2,20 +2,27 @@ ICE integration notes
 =====================
 
 ICE is delivered as one hard block, the cell ``ice``, in a die of
-385.776 x 259.2 um. It ships in two revisions with the same cell name, the
-same ports and the same outline:
+385.776 x 259.2 um. From release 1.2 it ships in two revisions with the
+same cell name, the same ports and the same outline, each with the APB
+decode errors brought in as a metal-only fix:
 
-* ``ice``, the base, with the equalized bus on the east edge;
-* ``ice_eco``, the I/O and pin ECO of the routed base, with the equalized bus
-  on the east end of the north edge and longer LLR and equalized budgets.
+* ``ice_fix``, on the base ``ice``, with the equalized bus on the east edge;
+* ``ice_eco_fix``, on ``ice_eco``, the I/O and pin ECO of the routed base,
+  with the equalized bus on the east end of the north edge and longer LLR
+  and equalized budgets.
 
-Take ``ice_eco`` if the top level moves the decoder cluster as planned,
-and ``ice`` if the cluster stays where it is. The two are not mixed: the pin
+Take ``ice_eco_fix`` if the top level moves the decoder cluster as planned,
+and ``ice_fix`` if the cluster stays where it is. Each fix has exactly the
+pins, pin order, clock tree and base layers of its start, so its pin order
+is that of ``ice`` or ``ice_eco`` and a top level built for one of those
+takes its fix unchanged; the two starts are still built and signed off, as
+the databases that the fixes are made on. The two are not mixed: the pin
 order, the views and the budgets of one revision go together. The views of
 each revision (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF at SS
 and FF, SDC of each mode, routed database) are built by ``make views`` into
-``build/ice/views`` and ``build/ice_eco/views`` (``make eco-views`` alone
-for the ECO). Each Liberty view is written in a session with one corner
+``build/ice/views``, ``build/ice_eco/views``, ``build/ice_fix/views`` and
+``build/ice_eco_fix/views`` (``make eco-views``, ``make fix-views`` for
+some). Each Liberty view is written in a session with one corner
 loaded, from constraints with no driving cell on any input, the clock
 port included.
 The pin order of each revision is ``doc/pins/ice.csv`` and
@@ -29,6 +36,57 @@ runs 013 and 014 rebuilt both from the sources on clean checkouts with the
 same layouts; run 014 signed off both at the release bars
 (``runs/014-release.rst``). Release 1.1's figures that differ stand in the
 next section.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps the ports, outline, pin order and budgets of 1.0 and
+1.1. The base carries 30 islands of spare gates (496 gates of 13 RVT
+masters and 30 tie cells, 51.0 um2, the floorplan notes, "Spare cells"),
+and the fixes end an APB access to an unmapped address with
+``apb_pslverr`` (``doc/interface.rst``).
+
+==================  ==============================  =======================
+Revision            Change against its start        Free spare gates
+==================  ==============================  =======================
+``ice``             spares placed, function of 1.1  496
+``ice_eco``         pins and port buffers           496
+``ice_fix``         6 spares of the APB island and  490 (26 in the APB
+                    14 nets, on M2 to M7            island)
+``ice_eco_fix``     the same 6 spares and 14 nets   490 (26 in the APB
+                                                    island)
+==================  ==============================  =======================
+
+The figures that differ from release 1.1, from the flow's final databases
+of run 020 (SS late, FF early; slack at each revision's own budgets). The
+fixes change no clock cell and no port path, so they take their start's
+figures:
+
+=====================================  ==============  ==============
+Figure (run 020, flow)                 Release 1.1     Release 1.2
+=====================================  ==============  ==============
+``clk`` registers, mean, SS            347.0 ps        365.2 ps
+``clk`` registers, range, SS           331.6 to 367.1  349.7 to 385.2
+``clk`` registers, mean, FF            185.5 ps        197.9 ps
+``pclk`` registers, mean, SS           220.6 ps        255.0 ps
+SRAM pins ahead of the ``clk`` mean,   43.4 to 63.0    46.9 to 64.1
+SS
+SRAM pins ahead of the ``clk`` mean,   18.8 to 36.9    24.9 to 38.3
+FF
+base: LLR inputs, setup                +135.1 ps       +131.4 ps
+base: ``llr_ready``, setup             +172.7 ps       +181.8 ps
+base: equalized outputs, setup         +159.8 ps       +170.0 ps
+base: ``eq_ready``, setup              +118.4 ps       +125.6 ps
+ECO: LLR inputs, setup / hold          +31.1 / +18.0   +27.4 / +12.6
+ECO: ``llr_ready``, setup / hold       +68.7 / +96.1   +77.8 / +80.6
+ECO: equalized outputs, setup / hold   +14.8 / +59.9   +12.3 / +59.7
+ECO: ``eq_ready``, setup / hold        +16.8 / +44.0   +14.1 / +49.1
+=====================================  ==============  ==============
+
+The ``clk`` mean is 18.2 ps later than release 1.1's, since the tree came
+out one level deeper (``runs/020-spares-and-fix.rst``). A top level
+balanced to 1.1 must take the new mean from the views of 1.2. The register
+range is as wide as before.
 
 Release 1.1
 -----------
@@ -196,7 +254,9 @@ supplies and signals use M2 to M7, but the abstract LEF obstructs every metal
 layer over the whole block, so no top-level wire crosses it.
 
 Static drop is limited to 3% per rail (21 mV at 0.70 V) for the top level and
-the block together. The sign-off analysis of run 011, with every M9 strap
+the block together. Every power figure here is an estimate: the SRAM share
+rests on the specification's 3.5 mW for each macro and on the kit's SRAM
+views, which are typical only, and the drop follows from that power. The sign-off analysis of run 011, with every M9 strap
 held at the supply, gives the block's own drop as 1.35% (9.4 mV, at the
 coefficient macros) on VDD and 1.11% (7.8 mV) on VSS at 283.1 mW (the workload
 at TT, 247.0 mW of it in the SRAMs). The top level's grid and bumps therefore

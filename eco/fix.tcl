@@ -185,6 +185,14 @@ foreach net [$block getNets] {
     if {[$net getWire] eq "NULL"} { incr unrouted }
 }
 set illegal [expr {[catch {check_placement -verbose} message] ? 1 : 0}]
+set unpowered 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ni {VDD VSS}} { incr unpowered }
+    }
+}
 check_setup -verbose -unconstrained_endpoints > $build/6_final.unconstrained.rpt
 set unconstrained 0
 set report [open $build/6_final.unconstrained.rpt]
@@ -197,7 +205,8 @@ foreach line [split [read $report] \n] {
 close $report
 set out [open $build/6_final.checks w]
 foreach {key value} [list router_drc $violations wiring_faults $faults unrouted_nets $unrouted \
-        illegal_placement $illegal unconstrained_endpoints $unconstrained spares_used [llength $chosen] \
+        illegal_placement $illegal unpowered_pins $unpowered unconstrained_endpoints $unconstrained \
+        spares_used [llength $chosen] \
         nets_rerouted [dict size $touched]] {
     puts $out "$key $value"
     puts "fix: $key $value"
