@@ -597,3 +597,39 @@ SRAM of the base but the two cells that the ECO's timing repair changes.
   unit test (``tests/unit/test_check_supply_freeze.py``) shows it failing on
   a moved strap, a missing via, a widened rail, a missing net and a DEF
   without special nets, and passing on reordered wires and added cells.
+
+Metal-only fix of release 1.2
+-----------------------------
+
+The APB decode errors of release 1.2 stand in ``eco/decode_error`` as a
+patch to the RTL and one to the bench, applied with no fuzz to a copy in
+``build/fix`` (``make fix-src``), with a design file for that copy. The
+bench patch adds the run ``decode``, listed in the copy's design file, and
+makes the ``apb`` run expect the error on reserved words.
+
+* ``decode`` covers reads and writes at both ends of each unmapped range
+  (0x014, 0x01C, 0x034, 0x7FC) and inside them, back to back with mapped
+  accesses in both orders, the first access after ``presetn``, writes to
+  every read-only register (no error), accesses during a core reset
+  (``H_DATA0`` read errs with data 0, ``H_DATA0`` write has none) and
+  unmapped accesses during traffic whose outputs are compared. It checked
+  337 unmapped accesses, each with one wait state.
+* ``make fix-bench-check`` runs ``decode`` on ``rtl/`` and passes only if it
+  fails there (``read of 014 ended without apb_pslverr``); given a run that
+  passes, it stops with "the decode run did not fail on the frozen RTL".
+  Two hand-made boundary mutants of the unmapped decode were caught.
+* The fix stage checks its own difference logic by simulation
+  (``flow/fix_patch.py``): the routed netlist with the mapped patch must
+  agree with the patched synthesis on every register's next state, every
+  clock gate enable, every macro input and every output (scan outputs
+  aside) on a set of patterns that the derivation did not use. Its unit test
+  (``tests/unit/test_fix_patch.py``) shows it finding the one changed
+  register of a small pair of netlists, accepting a right patch, rejecting a
+  wrong one (an OR turned into an AND) and stopping when nothing changed.
+* The proof is the sign-off's: ``equiv`` of each fix's final netlist to the
+  patched synthesis and ``rtl`` to the patched copy, with ``tools/equiv.sh``
+  on the patched copy as well (in CI for ``ice_fix``).
+
+CI builds the patched copy and runs ``signoff run signoff/ice_fix.toml
+--only design,bench`` on it, so that a change to ``tb/`` that breaks the
+patch shows at once (review row M8).

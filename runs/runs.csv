@@ -29,3 +29,11 @@ run,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,synth_cells,pla
 018-record (ECO budgets),2,eco_final,0.0117,0.000,0.0058,,0,20603.7,109531,132599,13.30,0,31.1,14.8,16.8
 019-release,2,final,0.0117,0.000,0.0058,17,0,20597.0,109531,132534,13.30,0,135.1,159.8,118.4
 019-release (ECO budgets),2,eco_final,0.0117,0.000,0.0058,,0,20603.7,109531,132599,13.30,0,31.1,14.8,16.8
+020-spares (30 islands),2,final,0.0009,0.000,0.0063,40,0,20191.0,109531,128084,15.21,,131.4,170.0,125.6
+020-tA (routed margin 12),2,final,0.0010,0.000,0.0030,,0,20200.7,109531,128177,15.20,,,,
+020-tC (route margin 15),2,final,-0.0169,,0.0030,30,0,20219.7,109531,127738,15.21,,,,
+020-tE (threshold swaps),2,final,0.0056,0.000,0.0063,,0,20194.8,109531,128167,15.45,,,,
+020-tF (tree area price 10),2,cts,-0.0157,,0.0003,,,21347.2,109531,135860,,,,,
+020-tH (tree area price 3),2,final,-0.0049,,0.0067,40,0,20217.0,109531,131013,15.87,,,,
+020-tJ (swaps and area price 10),2,final,0.0077,0.000,0.0063,40,0,20200.1,109531,128208,15.48,,131.4,170.0,125.6
+020-tL (tH and tJ),2,final,-0.0013,,0.0033,40,0,20223.0,109531,131083,15.95,,,,
