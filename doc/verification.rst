@@ -209,6 +209,13 @@ mutation check took 1,295 s at ``-j 2``, against 1,265 s for the same check
 on the nine runs before. The five control survivors left are argued below,
 and none of them changes an output.
 
+The patched copy of release 1.2 (``signoff/ice_fix.toml``) has a draw of its
+own. Its check gave 30 of 30 in all modules and 15 of 20 (75%) in control
+logic with the design's own bench. There the check's proof shows mutant 92
+equivalent and the clock gate bench catches 102, so the control survivors
+are 90, 97, 106 and 113. Mutant 113 is in no earlier draw and is argued
+below with the others.
+
 Configuration kept over an APB reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -343,6 +350,31 @@ deliberately different copy as well.
   pass running and a ``COEF`` access waits at most one cycle for the
   smoother's one-cycle coefficient read. Either way the stale acknowledges
   have ended before the sequencer can use one.
+* **113** (``start`` inverted as the load enable of ``zero_h`` in
+  ``ice_fetch``). The sequencer loads ``pass_zero_h`` at the edge that raises
+  ``pass_start``, and the fetch registers that pulse as ``start`` one cycle
+  later. The design takes ``pass_zero_h`` into ``zero_h`` at the end of the
+  ``start`` cycle. The mutant takes it at every other edge and holds it
+  through the ``start`` cycle. ``pass_zero_h`` changes only at a pass load,
+  and the same core reset clears it and ``zero_h``, so the mutant has the new
+  pass's value one cycle early and differs only in the ``start`` cycle. In
+  that cycle ``zero_h`` is read in two places. ``port_read`` gates the H read
+  requests with it, but only for a lane issued in the same cycle.
+  ``sel[l].zero_h`` is loaded from it, but a lane's operand register takes
+  that select only when ``sel_valid[l]`` is high in the next cycle, which
+  means a lane issued three cycles before ``start``. No lane is issued in
+  that window. A pass loads no earlier than the cycle after ``pass_done``,
+  because ``fill_start`` needs ``fill_open`` low and ``second_start`` needs
+  ``second_pending``, and both are released only at ``pass_end``. ``start``
+  follows the load by two cycles. ``pass_done`` is ``upd_done`` or
+  ``eq_done``, which the smoother and the equalizer raise only after the
+  pass's last record has left the fetch as ``op_valid``, five cycles after
+  it was issued. The generator stops after the tone marked last and the tone
+  queue drains behind it, so the fetch issues nothing more until ``start``
+  has cleared the queue and the new pass's tones have come through it, by
+  which time both copies hold the same value. After a core reset the queue
+  is empty. Mutant 112 of release 1.0 was read as redundant on the same
+  ground.
 
 We also held the invariants that the arguments for 92, 97 and 102 rest on
 against the ten runs, with scratch assertions bound into a copy of the RTL
@@ -351,7 +383,12 @@ switching cycles, the head buffer was ``X_ACTIVE`` in every cycle with
 ``fill_open`` and every ``fill_end`` found its buffer ``X_READY``, and the
 mutant's ``z_acc`` was 0 at all 30 pass starts. On the unchanged equalizer
 the last assertion fired in ``core_reset``, where ``z_acc`` held 2,269 at a
-pass start after a core reset, as the argument expects. This is simulation of
+pass start after a core reset, as the argument expects. For 113 we kept the
+mutant's ``zero_h`` beside the design's in a scratch copy of the fetch, on the
+eleven runs of the patched copy's bench. The two differed in the ``start``
+cycle of 39 of the 126 pass starts and in no other cycle, no lane was issued
+in any such cycle or three cycles before it, and the previous pass's last
+lane was issued at least 20 cycles before ``start``. This is simulation of
 the bench's traffic only, and the assertions are not kept in the project.
 
 Earlier draws
