@@ -37,3 +37,7 @@ run,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,synth_cells,pla
 020-tH (tree area price 3),2,final,-0.0049,,0.0067,40,0,20217.0,109531,131013,15.87,,,,
 020-tJ (swaps and area price 10),2,final,0.0077,0.000,0.0063,40,0,20200.1,109531,128208,15.48,,131.4,170.0,125.6
 020-tL (tH and tJ),2,final,-0.0013,,0.0033,40,0,20223.0,109531,131083,15.95,,,,
+021-record,2,final,0.0077,0.000,0.0063,40,0,20200.1,109531,128208,15.48,0,131.4,170.0,125.6
+021-record (ECO),2,eco_final,0.0079,0.000,0.0063,,0,20206.8,109531,128273,15.47,0,27.4,12.3,14.1
+021-record (fix),2,fix_final,0.0077,0.000,0.0063,,0,20200.1,109100,128208,15.48,0,,,
+021-record (ECO fix),2,fix_final,0.0078,0.000,0.0063,,0,20206.8,109100,128273,15.47,0,,,
