@@ -7,7 +7,7 @@ with a concrete failing case. A second round of cases came later, also from
 reading the plan; those rows start with S. Rows that start with L come from
 the layouts of releases 1.0 and 1.1 and changed the RTL. Rows M1 to M8 are
 the review of the plan's release 1.2 section (spare cells and a metal-only
-fix), and rows N1 to N5 what our own review of its detailed design and of
+fix), and rows N1 to N6 what our own review of its detailed design and of
 run 020 found. The table keeps each fault, the fix
 that the specification now carries, and the test or run that covers it.
 Where a cover has not run yet, the last column says so.
@@ -317,3 +317,16 @@ Where a cover has not run yet, the last column says so.
      - Detailed routing clears it (0 router violations). The goal stays
        open in ``signoff/pending`` with its new figure.
      - Run 020's base; the target check's ``route_overflow``.
+   * - N6
+     - After the routed repair of release 1.2 rebuilt logic ahead of them,
+       the sign-off's register comparison with the RTL left 352 datapath
+       registers of the equalizer and the smoother unmatched and failed
+       ``rtl`` on ``ice``, ``ice_fix`` and ``ice_eco``, while ``equiv``
+       proved each register equal to the synthesized netlist.
+     - minor
+     - The registers are listed under ``[[retimed]]`` in the four
+       configurations, so what they feed rests on the check's random runs;
+       the equivalence checker proves the final netlists equal to the RTL
+       from reset (``tools/equiv.sh``).
+     - ``signoff run ... --only rtl`` on each of the three (7 of 7), and
+       ``ice_eco_fix``'s record run 021 (SIGNOFF PASS).

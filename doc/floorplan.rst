@@ -415,7 +415,11 @@ router DRC violations             0           0           0
 ================================  ==========  ==========  ==========
 
 Both builds with spares end with less area and fewer cells, but with less
-setup slack than the release's +10 ps. In both the tree came out deeper, the
+setup slack than the release's +10 ps. The routed repair was then given
+threshold swaps and an area price (``flow/eco.tcl``), which took the base
+to +7.7 ps in the flow and +8.4 ps in the sign-off, at 20,200.1 um2 and
+128,208 placed instances (``runs/020-spares-and-fix.rst``); the setup goal
+stays open. In both the tree came out deeper, the
 padding trim found no register past 15 ps, and the worst paths start again at
 ``u_equalizer.second_2_copy[1]``. The final netlist of the 30-island build was
 proved equal to the RTL, its scan chains shifted cleanly, and the early
