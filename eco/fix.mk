@@ -23,7 +23,8 @@ $(FIX)/1_synth.v: $(FIX)/1_synth.sig
 
 # $(1) revision, $(2) its start's build folder, $(3) the revision's function
 # constraints, $(4) views script, $(5) sign-off configuration, $(6) the check
-# of its constraints against the base's, if they differ
+# of its constraints against the base's, if they differ, $(7) the targets of
+# scripts/check_targets.py that apply
 define fix_revision
 $(1)_BUILD := build/$(1)
 
@@ -89,7 +90,8 @@ $(1)-signoff: $(1)-views $(1)-check $(FIX)/files.f
 	ICE_DESIGN=$(FIX)/design.json ICE_TB=$(FIX_SRC)/tb scripts/run_xcheck.sh
 	scripts/run_bench.sh --files $(FIX)/files.f --out $(FIX)/bench --cases $(FIX_SRC)/tests/cases workload decode
 	ICE_DESIGN=$(FIX)/design.json ICE_TB=$(FIX_SRC)/tb scripts/run_latency.sh
-	$$(PYTHON) scripts/check_targets.py --def $$($(1)_BUILD)/6_final.def --signoff-report build/signoff/$(5)/report.json
+	$$(PYTHON) scripts/check_targets.py --def $$($(1)_BUILD)/6_final.def --signoff-report build/signoff/$(5)/report.json \
+	    --only $(7)
 	ICE_DESIGN=$(FIX)/design.json tools/equiv.sh $$($(1)_BUILD)/6_final.v $(FIX)/1_synth/stages build/equiv_$(1)
 endef
 
@@ -97,8 +99,12 @@ ECO_SDC_PAIR := $(PYTHON) scripts/check_sdc_pair.py --base constraints/func.sdc 
     --base constraints/shift.sdc --eco constraints/eco/shift.sdc --require constraints/eco/func.sdc \
     --budget llr_inputs=400 --budget llr_ready=400 --budget eq_outputs=370 --budget eq_ready=370
 
-$(eval $(call fix_revision,ice_fix,$(BUILD),constraints/func.sdc,flow/views.tcl,ice_fix,))
-$(eval $(call fix_revision,ice_eco_fix,$(BUILD_ECO),constraints/eco/func.sdc,eco/views.tcl,ice_eco_fix,$$(ECO_SDC_PAIR)))
+# The committed pin plan is the base's: the ECO's pins are held to ice_eco's
+# by the sign-off's frozen pins and pin order instead.
+ECO_TARGETS := utilization,aspect_ratio,slvt_share,placed_instances_goal,slvt_goal,route_overflow,bench,signoff
+
+$(eval $(call fix_revision,ice_fix,$(BUILD),constraints/func.sdc,flow/views.tcl,ice_fix,,all))
+$(eval $(call fix_revision,ice_eco_fix,$(BUILD_ECO),constraints/eco/func.sdc,eco/views.tcl,ice_eco_fix,$$(ECO_SDC_PAIR),$$(ECO_TARGETS)))
 
 # The APB spare island of ice_fix: the spares that the fix uses and their new
 # nets, marked.
