@@ -253,15 +253,14 @@ mutant 99 itself.
 The configuration load assertion stays beside the bench.
 ``tests/cfg_load_check.sv`` is bound into the sequencer and stops a run when
 the core's configuration copy changes in any cycle but the one after a taken
-word, or differs from the word taken. In Verilator, all nine runs of release
-1.1 pass with it on the design. It stops the ``apb`` run of a copy whose
+word, or differs from the word taken. In Verilator, all ten runs of the
+bench (the nine of release 1.1 and ``cfg_hold``) pass with it on the design. It stops the ``apb`` run of a copy whose
 whole configuration loads without a taken word, and the ``workload`` run of
 the noise-variance copy above. ``scripts/run_cfg_load_check.sh`` and CI run
 it. It cannot join the sign-off's bench. The flattened module keeps some
 registers under flat escaped names (``\u_seq.x_state``) but has no ``u_seq``
 instance, so the bind has nothing to attach to, and the sign-off bench may
-not reach inside the design in any case. The script still lists only the
-nine older runs and leaves ``cfg_hold`` out.
+not reach inside the design in any case.
 
 Survivors
 ~~~~~~~~~
