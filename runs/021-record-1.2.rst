@@ -115,7 +115,15 @@ listed in ``signoff/pending``: ``placed_instances_goal`` (128,208),
 ``route_overflow`` (40 tracks) and ``setup_goal`` (+8.4 ps). On
 ``ice_eco`` the scan shift passed, its final netlist proved equal to the
 RTL, its constraint pair passed (4 budgets changed, 0 faults), and its
-clock arrivals moved by 0.25 ps at most (SS). OWN_ECO_FIX
+clock arrivals moved by 0.25 ps at most (SS). On ``ice_eco_fix`` the scan
+shift, the four-state check, the workload, decode and latency runs on the
+patched copy passed, its final netlist proved equal to the patched RTL
+(EQUIVALENT), its clock arrivals moved by 0.26 ps at most (SS) and its
+supplies equal ``ice_eco``'s. Its target check then printed a fourth FAIL
+line, ``pin_plan`` (68 pins off the base's plan), since the check held the
+ECO's equalized north pins to the base's committed plan; from commit
+``d8d929d`` the ECO revisions leave that item out, their pins being held to
+``ice_eco``'s by the sign-off's frozen ``pins`` and ``pin_order``.
 
 Not run
 -------
