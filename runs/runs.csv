@@ -41,3 +41,7 @@ run,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,synth_cells,pla
 021-record (ECO),2,eco_final,0.0079,0.000,0.0063,,0,20206.8,109531,128273,15.47,0,27.4,12.3,14.1
 021-record (fix),2,fix_final,0.0077,0.000,0.0063,,0,20200.1,109100,128208,15.48,0,,,
 021-record (ECO fix),2,fix_final,0.0078,0.000,0.0063,,0,20206.8,109100,128273,15.47,0,,,
+022-release,2,final,0.0077,0.000,0.0063,40,0,20200.1,109531,128208,15.48,0,131.4,170.0,125.6
+022-release (ECO),2,eco_final,0.0079,0.000,0.0063,,0,20206.8,109531,128273,15.47,0,27.4,12.3,14.1
+022-release (fix),2,fix_final,0.0077,0.000,0.0063,,0,20200.1,109100,128208,15.48,0,,,
+022-release (ECO fix),2,fix_final,0.0078,0.000,0.0063,,0,20206.8,109100,128273,15.47,0,,,
