@@ -206,8 +206,8 @@ Where a cover has not run yet, the last column says so.
        proved equal to the patched copy (``build/fix``).
      - Sign-off ``equiv`` and ``rtl`` of ``ice_eco`` against ``rtl/`` and of
        both fixes against the patched copy, with ``tools/equiv.sh`` on each;
-       record runs 021 of all four configurations. The one release run of
-       all four has not run yet.
+       record runs 021 of all four configurations, and release run 022
+       (SIGNOFF PASS on all four, each final netlist EQUIVALENT to its RTL).
    * - M2
      - Copying the whole fan-in cone of ``apb_pslverr`` takes about 19
        register bits and 25 to 30 gates of types the spare mix lacks,
@@ -218,7 +218,8 @@ Where a cover has not run yet, the last column says so.
        spare masters alone.
      - Run 020: one changed register, a basis of seven existing nets, six
        spares of the APB island within 8.2 um, 14 nets rerouted; sign-off
-       ``equiv`` of the fixed netlist to the patched synthesis in run 021.
+       ``equiv`` of the fixed netlist to the patched synthesis in runs 021
+       and 022.
    * - M3
      - 1% spares (about 1,100 cells, about 145 um2 with ties) plus a repair
        swing of up to 4,000 buffers can take the base past its 21,000 um2
@@ -227,7 +228,7 @@ Where a cover has not run yet, the last column says so.
      - The floorplan notes derive the number from the reach and the area
        margin: 526 cells, 51.0 um2. Area was checked on trial builds first.
      - Run 020's trials (20,191.0 and 20,200.1 um2); the ``cell_area_um2``
-       goal at sign-off of ``ice`` in run 021.
+       goal at sign-off of ``ice`` in runs 021 and 022.
    * - M4
      - The plan's spare list names MUX2, which the kit lacks, and OAI211,
        OAI221 and AOI222 exist only in sizes that the flow bars.
@@ -252,7 +253,7 @@ Where a cover has not run yet, the last column says so.
      - minor
      - Both were derived again from run 020's base: ``input13480`` and
        ``hold128475``, 3,846 of 128,208 placed instances.
-     - Sign-off ``frozen`` and ``goals`` of ``ice_eco`` in run 021.
+     - Sign-off ``frozen`` and ``goals`` of ``ice_eco`` in runs 021 and 022.
    * - M7
      - Spare flip-flops kept with dont_touch stop the clock tree builder.
      - minor
@@ -290,8 +291,9 @@ Where a cover has not run yet, the last column says so.
        the mapped patch is checked once more on another set, and the fixed
        netlist must pass the sign-off's equivalence proofs.
      - ``tests/unit/test_fix_patch.py`` (a wrong patch is rejected, an
-       unchanged design stops the stage); sign-off ``equiv`` and ``rtl`` of
-       both fixes in run 021.
+       unchanged design stops the stage); sign-off ``equiv`` of both fixes
+       in runs 021 and 022, and ``rtl`` of both in run 022 (in run 021 it
+       failed on ``ice_fix`` as row N6 says).
    * - N3
      - The patched bench expects ``apb_pslverr`` on reserved addresses in
        the ``apb`` run, so the release 1.1 bench fails on the patched RTL,
@@ -309,7 +311,7 @@ Where a cover has not run yet, the last column says so.
      - The islands are compact (one row run each), and the tie nets are
        short. No limit is broken.
      - The flow's limit report (``limit_violations 0``) and the sign-off's
-       ``electrical`` check in run 021.
+       ``electrical`` check in runs 021 and 022.
    * - N5
      - The channel islands add cells in the pin channels, where the global
        route already overflowed: 40 tracks against 17 in release 1.1.
@@ -328,5 +330,6 @@ Where a cover has not run yet, the last column says so.
        configurations, so what they feed rests on the check's random runs;
        the equivalence checker proves the final netlists equal to the RTL
        from reset (``tools/equiv.sh``).
-     - ``signoff run ... --only rtl`` on each of the three (7 of 7), and
-       ``ice_eco_fix``'s record run 021 (SIGNOFF PASS).
+     - ``signoff run ... --only rtl`` on each of the three (7 of 7),
+       ``ice_eco_fix``'s record run 021 (SIGNOFF PASS), and release run 022
+       (``rtl`` 7 of 7 on all four).

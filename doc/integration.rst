@@ -44,7 +44,10 @@ Release 1.2 keeps the ports, outline, pin order and budgets of 1.0 and
 1.1. The base carries 30 islands of spare gates (496 gates of 13 RVT
 masters and 30 tie cells, 51.0 um2, the floorplan notes, "Spare cells"),
 and the fixes end an APB access to an unmapped address with
-``apb_pslverr`` (``doc/interface.rst``).
+``apb_pslverr`` (``doc/interface.rst``). Release run 022 (commit
+``f9c3474``, clean checkout) signed off all four revisions at the release
+bars with final DEFs equal byte for byte to those of the record runs 021,
+and wrote the views of all four (``runs/022-release.rst``).
 
 ==================  ==============================  =======================
 Revision            Change against its start        Free spare gates

@@ -1,9 +1,11 @@
 Release history
 ===============
 
-The README gives the current release. This page keeps what it said of
-releases 1.0 and 1.1 when each was signed off, with their figures and the
-runs that made them.
+The README gives the current release, 1.2 (commit ``f9c3474``, release
+run 022, ``runs/022-release.rst``: ``SIGNOFF PASS`` on ``ice``,
+``ice_eco``, ``ice_fix`` and ``ice_eco_fix``). This page keeps what the
+README said of releases 1.0 and 1.1 when each was signed off, with their
+figures and the runs that made them.
 
 Releases 1.0 and 1.1
 --------------------
