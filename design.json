@@ -70,7 +70,8 @@
       "+test=apb_reset",
       "+test=cfg_hold",
       "+test=apb",
-      "+test=limits"
+      "+test=limits",
+      "+test=decode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -594,6 +594,7 @@ CASES = {
     "cfg_hold": case_cfg_hold,
     "apb": case_apb,
     "limits": case_limits,
+    "decode": lambda: case_replay(11, 2, 9, 2e-3),
 }
 
 
