@@ -36,6 +36,8 @@ module ice_tone_in (
   logic         closing;      // fill complete, sequencer not yet answered
   logic         full_issued;
   logic [1:0]   full_seen;    // y_full one and two cycles ago
+  logic         held;         // a first beat taken right after slot 1023 waits in in_data
+  logic         ready_free;   // tone_ready as it would be without a waiting beat
 
   logic         taken;
   logic         write;
@@ -45,18 +47,25 @@ module ice_tone_in (
   logic         open_after;
   logic [9:0]   slot_after;
   logic         ready_next;
+  logic         free_next;
+  logic         hold;
+  logic         replay;
   logic         wdata_clk;
 
   // INPUT REGISTERS
+  // A waiting beat is presented again from in_data at the edge where the port
+  // would have taken a first beat, so it is written exactly as one.
+  assign replay = held && ready_free;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       in_first <= 1'b0;
       in_offered <= 1'b0;
     end else begin
-      in_valid <= tone_valid;
-      in_first <= tone_first;
-      in_offered <= tone_ready;
+      in_valid <= tone_valid || replay;
+      in_first <= tone_first || replay;
+      in_offered <= tone_ready || replay;
     end
   end
 
@@ -72,8 +81,12 @@ module ice_tone_in (
   end
 
   // FILL
+  // The port learns of slot 1023 one cycle late, so it may take the next
+  // first beat before the sequencer has answered. That beat waits in in_data,
+  // with tone_ready low, until a buffer can be opened.
   assign taken = in_valid && in_offered;
-  assign write = taken && (in_first || fill_open);
+  assign hold = taken && in_first && closing;
+  assign write = taken && (in_first || fill_open) && !hold;
   assign write_slot = in_first ? 10'd0 : next_slot;
   assign write_buf = fill_open ? fill_buf : y_fill_buf;
   assign last = write && (write_slot == 10'd1023);
@@ -90,6 +103,8 @@ module ice_tone_in (
       full_seen <= '0;
       y_full <= 1'b0;
       tone_dropped <= 1'b0;
+      held <= 1'b0;
+      ready_free <= 1'b0;
     end else begin
       fill_open <= open_after;
       if (write) begin
@@ -101,16 +116,16 @@ module ice_tone_in (
       y_full <= full_issued;
       full_seen <= {full_seen[0], y_full};
       tone_dropped <= taken && !in_first && !fill_open;
+      held <= hold || (held && !replay);
+      ready_free <= free_next;
     end
   end
 
   // READY
-  // tone_ready drops for one cycle whenever the next beat may be slot 1023,
-  // and after it stays low until two cycles past y_full, which is the time
-  // the sequencer has to update y_fill_ok and y_fill_buf. A beat that opens
-  // the next fill therefore never lands in the buffer just filled.
-  assign ready_next = y_fill_ok && !last && !(closing && !full_seen[1])
-                      && !(tone_ready && open_after && (slot_after == 10'd1023));
+  // After slot 1023 the port waits until two cycles past y_full, which is the
+  // time the sequencer has to update y_fill_ok and y_fill_buf.
+  assign free_next = y_fill_ok && !last && !(closing && !full_seen[1]);
+  assign ready_next = free_next && !hold && !(held && !replay);
 
   always_ff @(posedge clk) begin
     if (!rst_hs_n) begin
