@@ -36,7 +36,7 @@ module ice_mapper (
   // INPUT QUEUE
   logic                  in_valid;       // llr_valid at the last edge
   logic                  in_offered;     // llr_ready at the last edge
-  logic [1:0][103:0]     slot;           // {tag, data}
+  logic [1:0][108:0]     slot;           // {mod, nss, tag, data}
   logic [1:0]            slot_clk;
   logic                  load_slot;      // slot the port loaded at the last edge
   logic                  target_slot;    // slot the port loads at the next edge
@@ -47,6 +47,8 @@ module ice_mapper (
   logic                  ready_next;
 
   // HEAD BEAT
+  logic [2:0]            head_mod;
+  logic [1:0]            head_nss;
   logic [7:0]            head_tag;
   logic [95:0]           head_data;
   logic                  head_present;
@@ -174,7 +176,7 @@ module ice_mapper (
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
-    logic [103:0] beat;
+    logic [108:0] beat;
 
     ice_icg u_icg (
       .clk        (clk),
@@ -183,8 +185,10 @@ module ice_mapper (
       .gated_clk  (slot_clk[s])
     );
 
+    // Each beat keeps the settings in force when it moved, because the
+    // beat after an end-of-fill beat can wait here long after a CONFIG write.
     always_ff @(posedge slot_clk[s]) begin
-      beat <= {llr_tag, llr_data};
+      beat <= {mod_setting, nss_setting, llr_tag, llr_data};
     end
 
     assign slot[s] = beat;
@@ -203,6 +207,8 @@ module ice_mapper (
   end
 
   // HEAD BEAT
+  assign head_mod = slot[queue_head][108:106];
+  assign head_nss = slot[queue_head][105:104];
   assign head_tag = slot[queue_head][103:96];
   assign head_data = slot[queue_head][95:0];
   assign head_present = queue_level != 2'd0;
@@ -245,8 +251,8 @@ module ice_mapper (
     end else begin
       fill_open <= active && !end_consume;
       if (opening) begin
-        fill_nss <= nss_setting;
-        fill_mod <= mod_setting;
+        fill_nss <= head_nss;
+        fill_mod <= head_mod;
         x_wr_buf <= x_fill_buf;
       end
       if (end_consume) begin
