@@ -122,6 +122,12 @@ module ice
   logic [7:0]       h_wr_addr;
   logic [127:0]     h_wr_data;
   logic             h_wr_ack;
+
+  // Above 4 lanes the smoother writes two H words a cycle, and the memories
+  // have one H write port.
+  if ((LANES + 3) / 4 > 1) begin : g_lanes_check
+    $error("LANES %0d needs %0d H write ports and the memories have one", LANES, (LANES + 3) / 4);
+  end
   logic             c_rd_req;
   logic [6:0]       c_rd_set;
   logic [127:0]     c_rd_chan;
