@@ -34,6 +34,10 @@ eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
+# The constraints source the sign-off's arrival procedures, so their content
+# is an input of every stage that reads the constraints.
+CONSTRAINT_HELPERS := /opt/signoff/sdc.tcl
+
 # SIGNATURES
 # A stage runs again only when the content of its inputs or its tool changes.
 # Each .sig file holds their hashes and is rewritten only when they differ.
@@ -43,31 +47,31 @@ define signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-$(BUILD)/1_synth.sig: $(SOURCES) constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
+$(BUILD)/1_synth.sig: $(SOURCES) constraints/func.sdc $(CONSTRAINT_HELPERS) tools/synth.tcl tools/tools.mk FORCE
 	$(call signature,$(SYNTHESIS_VERSION) $(SOURCES))
 
 $(BUILD)/2_floorplan.sig: $(BUILD)/1_synth.v flow/floorplan.py flow/pins.py flow/floorplan.tcl \
-        flow/macros.tcl flow/pdn.tcl flow/scan.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk FORCE
+        flow/macros.tcl flow/pdn.tcl flow/scan.tcl flow/settings.tcl constraints/func.sdc $(CONSTRAINT_HELPERS) tools/tools.mk FORCE
 	$(call signature,$(LAYOUT_VERSION) $(CORE_UM))
 
 $(BUILD)/3_place.sig: $(BUILD)/2_floorplan.odb flow/place.tcl flow/spares.tcl flow/scan.tcl flow/clock_gates.tcl flow/settings.tcl \
-        flow/metrics.tcl constraints/func.sdc tools/tools.mk FORCE
+        flow/metrics.tcl flow/port_budgets.tcl constraints/func.sdc $(CONSTRAINT_HELPERS) tools/tools.mk FORCE
 	$(call signature,$(LAYOUT_VERSION) $(ICE_SPLIT_GATES))
 
 $(BUILD)/4_cts.sig: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_padding.tcl flow/clock_report.tcl flow/settings.tcl \
-        flow/metrics.tcl scripts/sram_tree_views.py constraints/func.sdc tools/tools.mk FORCE
+        flow/metrics.tcl scripts/sram_tree_views.py flow/port_budgets.tcl constraints/func.sdc $(CONSTRAINT_HELPERS) tools/tools.mk FORCE
 	$(call signature,$(LAYOUT_VERSION) $(SRAM_OFFSET_PS))
 
 $(BUILD)/5_route.sig: $(BUILD)/4_cts.odb flow/route.tcl flow/vt_recovery.tcl flow/clock_report.tcl flow/settings.tcl \
-        flow/metrics.tcl constraints/func.sdc tools/tools.mk FORCE
+        flow/metrics.tcl flow/port_budgets.tcl constraints/func.sdc $(CONSTRAINT_HELPERS) tools/tools.mk FORCE
 	$(call signature,$(LAYOUT_VERSION))
 
 $(BUILD)/5_eco.sig: $(BUILD)/5_route.odb flow/eco.tcl flow/clock_report.tcl flow/settings.tcl \
-        flow/metrics.tcl constraints/func.sdc tools/tools.mk FORCE
+        flow/metrics.tcl flow/port_budgets.tcl constraints/func.sdc $(CONSTRAINT_HELPERS) tools/tools.mk FORCE
 	$(call signature,$(LAYOUT_VERSION))
 
 $(BUILD)/6_final.sig: $(BUILD)/5_eco.odb flow/final.tcl flow/clock_report.tcl flow/settings.tcl \
-        flow/metrics.tcl constraints/func.sdc tools/tools.mk FORCE
+        flow/metrics.tcl flow/port_budgets.tcl constraints/func.sdc $(CONSTRAINT_HELPERS) tools/tools.mk FORCE
 	$(call signature,$(LAYOUT_VERSION))
 
 $(BUILD)/6_final.gds.sig: $(BUILD)/6_final.def scripts/def_to_gds.py FORCE

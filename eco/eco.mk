@@ -9,7 +9,7 @@ eco-final: $(BUILD_ECO)/6_final.odb
 eco-gds: $(BUILD_ECO)/6_final.gds
 
 $(BUILD_ECO)/6_final.sig: $(BUILD)/6_final.odb eco/eco.tcl eco/clock_network.tcl flow/clock_report.tcl \
-        flow/settings.tcl flow/metrics.tcl flow/port_budgets.tcl constraints/eco/func.sdc tools/tools.mk FORCE
+        flow/settings.tcl flow/metrics.tcl flow/port_budgets.tcl constraints/eco/func.sdc $(CONSTRAINT_HELPERS) tools/tools.mk FORCE
 	$(call signature,$(LAYOUT_VERSION))
 
 $(BUILD_ECO)/6_final.gds.sig: $(BUILD_ECO)/6_final.def scripts/def_to_gds.py FORCE
