@@ -71,7 +71,8 @@
       "+test=cfg_hold",
       "+test=apb",
       "+test=limits",
-      "+test=decode"
+      "+test=decode",
+      "+test=handshakes"
     ],
     "timescale": "1ns/1ps"
   },

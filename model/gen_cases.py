@@ -207,14 +207,18 @@ class Case:
             self.tones.append((first, data))
             self.model.tone(first, data)
 
-    def send_fill(self, beats, gate=0, config=None):
+    def send_fill(self, beats, gate=0, config=None, late=False):
+        """With late, CONFIG is written once the fill's first beat has moved, and the bench
+        run that replays the case makes the write at that point itself."""
         reconfigure = config is not None
-        if reconfigure:
+        if reconfigure and not late:
             self.model.apb_write(ice.REG_CONFIG, config)
-        self.fills.append((int(reconfigure), self.model.config, len(beats), gate))
-        for tag, data in beats:
+        for number, (tag, data) in enumerate(beats):
+            if reconfigure and late and number == 1:
+                self.model.apb_write(ice.REG_CONFIG, config)
             self.llr.append((tag, data))
             self.model.llr(tag, data)
+        self.fills.append((int(reconfigure), self.model.config, len(beats), gate))
         return self.model.pass_log[-1] if self.model.pass_log else None
 
     def check_h(self, slot, antenna):
@@ -583,6 +587,61 @@ def case_limits():
     return case
 
 
+def case_tone_phase():
+    """A packet symbol and a data symbol whose only fill has pilots. The bench sends the tones
+    of both symbols before either fill, in the pattern of each of its trials."""
+    case = Case(13)
+    nss, mod, sigma2 = 1, 4, 1e-3
+    case.setup(nss, mod, 3, round(sigma2 * 4096), [3])
+    h = make_channel(case.rng, [0, 3, 5], [1, 0.5, 0.2], scale=0.7)
+    case.training(h, nss, sigma2, ltf_sequence(case.rng))
+    symbol = data_symbol(case.rng, nss, mod)
+    case.send_symbol(receive(case.rng, h, symbol.x, sigma2))
+    beats = beats_of(known_llrs(symbol.pilot_values()), pilot=True)
+    case.send_fill(beats + [end_beat(ice.FILL_PILOT, 1)])
+    for slot, antenna in ((12, 0), (300, 1), (int(ice.PILOT_SLOT[5]) + 2, 2), (700, 3), (1012, 0)):
+        case.check_h(slot, antenna)
+    return case
+
+
+def case_cfg_fill():
+    """A data symbol n with one data fill, then symbol n+1 with a pilot fill and a data fill
+    whose first beat is full. CONFIG gets a new MOD, the same NSS, once that first beat has
+    moved, so the fill keeps the old MOD, and symbol n+2's data fill takes the new one."""
+    case = Case(14)
+    nss, mod, new_mod, coef_set, sigma2 = 1, 2, 4, 0, 1e-3
+    case.setup(nss, mod, coef_set, round(sigma2 * 4096), [coef_set])
+    h = make_channel(case.rng, [0, 2, 4], [1, 0.5, 0.25], scale=0.7)
+    case.training(h, nss, sigma2, ltf_sequence(case.rng))
+
+    # symbol n
+    symbol = data_symbol(case.rng, nss, mod)
+    case.send_symbol(receive(case.rng, h, symbol.x, sigma2))
+    pilot_beats = beats_of(known_llrs(symbol.pilot_values()), pilot=True)
+    case.send_fill(pilot_beats + case.data_llr_beats(symbol) + [end_beat(ice.FILL_DATA, 1)])
+
+    # symbol n+1: a pilot fill, then the data fill that the CONFIG write splits
+    symbol = data_symbol(case.rng, nss, mod)
+    pilot_beats = beats_of(known_llrs(symbol.pilot_values()), pilot=True)
+    case.send_fill(pilot_beats + [end_beat(ice.FILL_PILOT, 0)])
+    case.send_symbol(receive(case.rng, h, symbol.x, sigma2))
+    beats = case.data_llr_beats(symbol) + pilot_beats + [end_beat(ice.FILL_DATA, 1)]
+    assert beats[0][0] == ice.data_tag(16), beats[0][0]
+    split = case.send_fill(beats, config=ice.config_word(nss, new_mod, coef_set), late=True)
+
+    # symbol n+2 at the new MOD
+    symbol = data_symbol(case.rng, nss, new_mod)
+    case.send_symbol(receive(case.rng, h, symbol.x, sigma2))
+    pilot_beats = beats_of(known_llrs(symbol.pilot_values()), pilot=True)
+    last = case.send_fill(pilot_beats + case.data_llr_beats(symbol) + [end_beat(ice.FILL_DATA, 1)])
+    assert split["fill"].beats == len(beats)
+    assert (split["fill"].mod, last["fill"].mod) == (mod, new_mod)
+
+    for slot, antenna in ((14, 0), (260, 1), (516, 2), (760, 3), (1010, 0)):
+        case.check_h(slot, antenna)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -595,6 +654,8 @@ CASES = {
     "apb": case_apb,
     "limits": case_limits,
     "decode": lambda: case_replay(11, 2, 9, 2e-3),
+    "tone_phase": case_tone_phase,
+    "cfg_fill": case_cfg_fill,
 }
 
 

@@ -29,7 +29,7 @@ while [ $# -gt 0 ]; do
   shift
 done
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload stalls mods straddle pilots core_reset apb_reset cfg_hold apb limits decode)
+  tests=(workload stalls mods straddle pilots core_reset apb_reset cfg_hold apb limits decode handshakes)
 fi
 
 period_ns=0.7407

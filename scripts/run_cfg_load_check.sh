@@ -11,7 +11,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/cfg_load_check
-runs=(workload stalls mods straddle pilots core_reset apb_reset cfg_hold apb limits)
+runs=(workload stalls mods straddle pilots core_reset apb_reset cfg_hold apb limits decode handshakes)
 period_ns=0.7407
 rm -rf "$out"
 mkdir -p "$out/good"

@@ -69,6 +69,16 @@ module ice_tb;
   localparam int PHASE_ANY = 9;
   localparam int PHASE_KINDS = 10;
 
+  // TONE SOURCES
+  localparam int SOURCE_HELD = 0;           // tone_valid stays high until the beat moves
+  localparam int SOURCE_EVEN = 1;           // tone_valid high in every other cycle
+  localparam int SOURCE_ODD = 2;
+  localparam int SOURCE_SHIFTING = 3;       // every other cycle, two idle cycles after every PHASE_SHIFT_TONES tones
+  localparam int SOURCE_FULL = 4;           // as SOURCE_HELD, in the tone_phase run
+  localparam int PHASE_SHIFT_TONES = 37;
+  localparam int TONE_WAIT_LIMIT = 64;      // clk cycles a tone may go untaken while a buffer is free or filling
+  localparam int TONE_CLOSE_CYCLES = 6;     // tone_ready low after a symbol's last slot, with the other buffer free
+
   // PORTS
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -166,6 +176,7 @@ module ice_tb;
   // SETTINGS
   string test_name;
   string case_root;
+  string case_name;
   string case_dir;
   real period_ns;
   int seed;
@@ -185,6 +196,12 @@ module ice_tb;
   bit session_abort;
   bit session_fed;
   bit stray_tone;                           // offer one tone without tone_first first
+  int tone_source;
+  int tone_hold_from;                       // symbol from which the tones wait while tone_hold is set
+  bit tone_hold;
+  int split_fill;                           // fill that waits after its first beat while split_hold is set
+  bit split_hold;
+  bit split_started;
   longint session_start;
   logic [31:0] config_now;
 
@@ -198,6 +215,7 @@ module ice_tb;
   bit symbol_done [SYMBOL_MAX];
   longint symbol_done_cycle [SYMBOL_MAX];
   bit symbol_late [SYMBOL_MAX];
+  longint fill_first_cycle [FILL_MAX];
   longint fill_end_cycle [FILL_MAX];
   longint pass_last_cycle [FILL_MAX];
 
@@ -348,7 +366,7 @@ module ice_tb;
     int passes;
     logic [103:0] end_beat;
 
-    case_dir = {case_root, "/", test_name};
+    case_dir = {case_root, "/", case_name};
     $readmemh({case_dir, "/counts.hex"}, count_mem);
     n_tones = int'(count_mem[0]);
     n_llr = int'(count_mem[1]);
@@ -935,6 +953,10 @@ module ice_tb;
     for (int i = 0; i < n_tones && !session_abort; i++) begin
       if (tone_mem[i][128]) begin
         symbol++;
+        if (symbol >= tone_hold_from && tone_hold) begin
+          while (tone_hold && !session_abort) @(posedge clk);
+          #(SKEW_NS);
+        end
         if (pace_symbols) begin
           due = session_start + longint'(symbol) * SYMBOL_CYCLES;
           if (cycle > due + 1) begin
@@ -971,6 +993,87 @@ module ice_tb;
     end
   endtask
 
+  function automatic string source_name(input int source);
+    case (source)
+      SOURCE_EVEN: return "even cycles";
+      SOURCE_ODD: return "odd cycles";
+      SOURCE_SHIFTING: return "alternate cycles with phase changes";
+      default: return "every cycle";
+    endcase
+  endfunction
+
+  // The first symbol follows the source's pattern. An alternating source drops tone_valid in the
+  // cycle after every offer, taken or not, and offers an untaken tone again in the cycle after
+  // that. The next symbol's first tone is offered in the cycle after the last slot moves, and the
+  // rest at full rate.
+  task automatic feed_tones_patterned();
+    bit alternate;
+    bit taken;
+    int symbol;
+    int slot;
+    int waited;
+    longint move_cycle;
+    longint last_move;
+
+    symbol = -1;
+    slot = 0;
+    last_move = -1;
+    @(posedge clk);
+    #(SKEW_NS);
+    if ((tone_source == SOURCE_EVEN && cycle % 2 == 1) || (tone_source == SOURCE_ODD && cycle % 2 == 0)) gap_clk(1);
+
+    for (int i = 0; i < n_tones && !session_abort; i++) begin
+      if (tone_mem[i][128]) begin
+        symbol++;
+        slot = 0;
+      end else begin
+        slot++;
+      end
+      alternate = tone_source != SOURCE_FULL && symbol == 0;
+      tone_first = tone_mem[i][128];
+      tone_data = tone_mem[i][127:0];
+
+      // offer until taken
+      taken = 1'b0;
+      move_cycle = cycle;
+      for (waited = 0; !taken && waited < TONE_WAIT_LIMIT && !session_abort; waited++) begin
+        tone_valid = !alternate || waited % 2 == 0;
+        @(posedge clk);
+        move_cycle = cycle;
+        taken = tone_valid && tone_ready === 1'b1;
+        #(SKEW_NS);
+      end
+      if (!taken) begin
+        tone_valid = 1'b0;
+        if (!session_abort) begin
+          fail($sformatf("tone slot %0d of symbol %0d not taken: offered on %s for %0d clk cycles, tone_ready low at every offer",
+                         slot, symbol, source_name(tone_source), TONE_WAIT_LIMIT));
+          session_abort = 1'b1;
+        end
+        break;
+      end
+
+      tones_taken++;
+      if (symbol > 0 && slot == 0 && move_cycle != last_move + 1) begin
+        fail($sformatf("first tone of symbol %0d taken %0d cycles after the last slot of symbol %0d, not in the next cycle",
+                       symbol, move_cycle - last_move, symbol - 1));
+      end
+      if (i == symbol_last_tone[symbol]) begin
+        symbol_done[symbol] = 1'b1;
+        symbol_done_cycle[symbol] = move_cycle;
+      end
+      last_move = move_cycle;
+
+      // idle cycles before the next offer
+      if (alternate && i < symbol_last_tone[0]) begin
+        tone_valid = 1'b0;
+        gap_clk((tone_source == SOURCE_SHIFTING && slot % PHASE_SHIFT_TONES == PHASE_SHIFT_TONES - 1) ? 2 : 1);
+      end
+    end
+    tone_valid = 1'b0;
+    if (!session_abort) llr_hold = 1'b0;
+  endtask
+
   task automatic wait_eq_beats(input int count);
     while (eq_index < count && !session_abort) @(posedge clk);
   endtask
@@ -998,7 +1101,7 @@ module ice_tb;
       if (decoder_model && fill_type[f] == FILL_DATA) wait_clk_abortable(DECODER_CYCLES);
       while (llr_hold && !session_abort) @(posedge clk);
       llr_in_fill = 1'b1;
-      if (fill_reconf[f]) reconfigure(f);
+      if (fill_reconf[f] && f != split_fill) reconfigure(f);
       #(SKEW_NS);
       for (int b = 0; b < fill_len[f] && !session_abort; b++) begin
         gap_clk(llr_gap());
@@ -1013,11 +1116,17 @@ module ice_tb;
         end
         if (taken) begin
           llrs_taken++;
+          if (b == 0) fill_first_cycle[f] = cycle;
           if (b == fill_len[f] - 1) fill_end_cycle[f] = cycle;
         end
         #(SKEW_NS);
         llr_valid = 1'b0;
         if (!taken) break;
+        if (f == split_fill && b == 0) begin
+          split_started = 1'b1;
+          while (split_hold && !session_abort) @(posedge clk);
+          #(SKEW_NS);
+        end
       end
       llr_in_fill = 1'b0;
     end
@@ -1036,6 +1145,7 @@ module ice_tb;
       symbol_done_cycle[j] = 0;
     end
     for (int f = 0; f < FILL_MAX; f++) begin
+      fill_first_cycle[f] = 0;
       fill_end_cycle[f] = 0;
       pass_last_cycle[f] = 0;
     end
@@ -1049,7 +1159,8 @@ module ice_tb;
     session_active = 1'b1;
     session_start = cycle;
     fork
-      feed_tones();
+      if (tone_source == SOURCE_HELD) feed_tones();
+      else feed_tones_patterned();
       feed_llrs();
     join
     session_fed = 1'b1;
@@ -1942,6 +2053,155 @@ module ice_tb;
     $display("DECODE %0d unmapped accesses checked, wait states as for a register (%0d)", decode_checks, register_waits);
   endtask
 
+  // TONE SOURCE PHASES
+
+  // After the first symbol's last slot, tone_ready may be low for TONE_CLOSE_CYCLES cycles while
+  // the sequencer moves the fill to the other buffer. Before that slot and up to the second
+  // symbol's last slot, a buffer is always free or filling.
+  task automatic watch_tone_ready(input int trial);
+    int low;
+    bit reported;
+    longint sample;
+    low = 0;
+    reported = 1'b0;
+    while (!symbol_done[1] && !session_abort) begin
+      @(posedge clk);
+      sample = cycle;
+      if (tone_ready !== 1'b1 && !symbol_done[1] && !session_abort) begin
+        if (symbol_done[0] && sample > symbol_done_cycle[0] && sample <= symbol_done_cycle[0] + longint'(TONE_CLOSE_CYCLES + 1)) begin
+          low++;
+        end else if (!reported) begin
+          reported = 1'b1;
+          fail($sformatf("trial %0d: tone_ready low at clk cycle %0d with a received-tone buffer free or filling (%0d tones taken)",
+                         trial, sample, tones_taken));
+        end
+      end
+    end
+    if (session_abort) return;
+    $display("TONE trial %0d (%s): tone_ready low for %0d cycles after the first symbol's last slot",
+             trial, source_name(tone_source), low);
+    if (low > TONE_CLOSE_CYCLES) fail($sformatf("trial %0d: tone_ready low for %0d cycles after a symbol's last slot", trial, low));
+    if (tone_source == SOURCE_FULL) $display("FIGURE tone_close_cycles %0d", low);
+  endtask
+
+  // Each trial starts with both received-tone buffers free and sends both symbols before any
+  // fill. A trial whose tones stop is ended by a core reset, which frees the buffers again.
+  task automatic run_tone_phase();
+    int sources [4];
+    sources = '{SOURCE_EVEN, SOURCE_ODD, SOURCE_SHIFTING, SOURCE_FULL};
+    if (n_symbols != 2) begin
+      fail($sformatf("the tone_phase case has %0d symbols, the run needs 2", n_symbols));
+      return;
+    end
+    apply_setup();
+    eq_mode = EQ_HIGH;
+    wait_clk(CLEAR_CYCLES);
+
+    foreach (sources[trial]) begin
+      tone_source = sources[trial];
+      llr_hold = 1'b1;
+      session_abort = 1'b0;
+      clear_session();
+      fork
+        run_session(1'b1);
+        watch_tone_ready(trial);
+      join
+      if (session_abort) begin
+        llr_hold = 1'b0;
+        mid_clk(0.5);
+        pulse_core_reset(CORE_RESET_MIN);
+        restore_after_core_reset(setup_config);
+        wait_clk(CLEAR_CYCLES + SETTLE_CYCLES);
+      end
+    end
+    tone_source = SOURCE_HELD;
+  endtask
+
+  // CONFIG BEHIND A FILL'S FIRST BEAT
+
+  // The split fill's first beat follows the pilot fill's end beat in the next cycle, and CONFIG
+  // takes the fill's new value before the rest is sent. Trial 0 writes it halfway through the
+  // equalization pass of the data fill before them, trial 1 while both soft-symbol buffers hold
+  // ended fills and no pass can run, because the data fill's symbol is held back.
+  task automatic split_fill_control(input int trial, input bit idle);
+    int data_fill;
+    int pass;
+    int first_beat;
+    int target;
+    logic [31:0] status;
+
+    data_fill = split_fill - 2;
+    pass = fill_pass[data_fill];
+    first_beat = (pass > 0) ? pass_end[pass - 1] : 0;
+    while (!split_started && !session_abort) @(posedge clk);
+    if (session_abort) return;
+
+    // where the first beat moved
+    if (fill_first_cycle[split_fill] != fill_end_cycle[split_fill - 1] + 1) begin
+      fail($sformatf("trial %0d: first beat of fill %0d taken at clk cycle %0d, the end beat of fill %0d at %0d",
+                     trial, split_fill, fill_first_cycle[split_fill], split_fill - 1, fill_end_cycle[split_fill - 1]));
+    end
+    if (idle) begin
+      if (eq_index != first_beat || symbol_done[fill_symbol[data_fill]]) begin
+        fail($sformatf("trial %0d: the passes of fill %0d could run before CONFIG was written", trial, data_fill));
+      end
+      wait_clk(200);
+      read_status(status);
+      if (status[0] !== 1'b1) fail($sformatf("trial %0d: STATUS.BUSY is 0 with two ended fills waiting", trial));
+    end else begin
+      if (!symbol_done[fill_symbol[data_fill]] || eq_index >= pass_end[pass]) begin
+        fail($sformatf("trial %0d: the passes of fill %0d were not running behind the first beat of fill %0d",
+                       trial, data_fill, split_fill));
+      end
+      target = first_beat + (pass_end[pass] - first_beat) / 2;
+      while (eq_index < target && !session_abort) @(posedge clk);
+    end
+
+    apb_write_ok(ADDR_CONFIG, {16'h0, fill_config[split_fill]});
+    if (!idle && (eq_index <= first_beat || eq_index >= pass_end[pass])) begin
+      fail($sformatf("trial %0d: CONFIG written at eq beat %0d, outside the equalization pass of fill %0d (beats %0d to %0d)",
+                     trial, eq_index, data_fill, first_beat, pass_end[pass] - 1));
+    end
+    $display("TRIAL %0d: CONFIG %04h written at clk cycle %0d, eq beat %0d, behind the first beat of fill %0d",
+             trial, fill_config[split_fill], cycle, eq_index, split_fill);
+    wait_clk(SETTLE_CYCLES);
+    tone_hold = 1'b0;
+    while (!symbol_done[fill_symbol[split_fill]] && !session_abort) @(posedge clk);
+    split_hold = 1'b0;
+  endtask
+
+  task automatic run_cfg_fill();
+    split_fill = -1;
+    for (int f = 0; f < n_fills; f++) begin
+      if (fill_reconf[f]) split_fill = f;
+    end
+    if (split_fill < 2 || fill_type[split_fill - 1] != FILL_PILOT || fill_pass[split_fill - 2] < 0
+        || fill_symbol[split_fill - 2] + 1 != fill_symbol[split_fill]) begin
+      fail("the cfg_fill case needs a data fill, the next symbol's pilot fill and its reconfigured fill in a row");
+      return;
+    end
+    apply_setup();
+    eq_mode = EQ_HIGH;
+
+    for (int trial = 0; trial < 2; trial++) begin
+      if (trial > 0) begin
+        apb_write_ok(ADDR_CONFIG, setup_config);
+        wait_clk(SETTLE_CYCLES);
+      end
+      split_hold = 1'b1;
+      split_started = 1'b0;
+      tone_hold_from = (trial == 1) ? fill_symbol[split_fill - 2] : fill_symbol[split_fill];
+      tone_hold = 1'b1;
+      fork
+        run_session(1'b1);
+        split_fill_control(trial, trial == 1);
+      join
+    end
+    split_fill = -1;
+    tone_hold = 1'b0;
+    tone_hold_from = SYMBOL_MAX;
+  endtask
+
   // MAIN
 
   initial begin : main
@@ -1961,6 +2221,12 @@ module ice_tb;
     session_abort = 1'b0;
     session_fed = 1'b0;
     stray_tone = 1'b0;
+    tone_source = SOURCE_HELD;
+    tone_hold_from = SYMBOL_MAX;
+    tone_hold = 1'b0;
+    split_fill = -1;
+    split_hold = 1'b0;
+    split_started = 1'b0;
     apb_lock = 1'b0;
     monitors_on = 1'b0;
     known_outputs = 1'b0;
@@ -2000,6 +2266,8 @@ module ice_tb;
     max_cycles = 3000000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
 
+    // The run handshakes is tone_phase and then cfg_fill, each on its own case.
+    case_name = (test_name == "handshakes") ? "tone_phase" : test_name;
     load_case();
     power_on_reset();
 
@@ -2016,6 +2284,18 @@ module ice_tb;
       "apb_reset": run_apb_reset();
       "apb": run_apb();
       "decode": run_decode();
+      "tone_phase": run_tone_phase();
+      "cfg_fill": run_cfg_fill();
+      "handshakes": begin
+        run_tone_phase();
+        wait_clk(20);
+        case_name = "cfg_fill";
+        load_case();
+        mid_clk(0.5);
+        pulse_core_reset(CORE_RESET_MIN);
+        wait_clk(CLEAR_CYCLES);
+        run_cfg_fill();
+      end
       default: run_replay(1'b0, EQ_HIGH);
     endcase
 
