@@ -117,8 +117,8 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.gds.sig
 # HAND-OFF VIEWS
 # Liberty and SPEF at each corner, abstract LEF, the constraints of each mode,
 # netlist, GDS and the routed database. One session for each corner and one for
-# the shift mode. 'make views' writes them for all four revisions.
-views: views-ice eco-views fix-views
+# the shift mode. 'make views' writes them for both revisions.
+views: views-ice eco-views
 
 views-ice: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	for view in ss:func ff:func ss:shift; do \
@@ -136,15 +136,16 @@ views-ice: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 # not give make -j. SIGNOFF_FLAGS = --release runs the release bars.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-signoff: signoff-ice eco-signoff fix-signoff
+signoff: signoff-ice eco-signoff
 
 signoff-ice: views-ice
 	signoff run signoff/ice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ice
 	scripts/run_scan_sim.sh $(BUILD)/6_final.v $(BUILD)/scan_chains.txt build/scan/final
 	scripts/run_xcheck.sh
-	scripts/run_bench.sh workload
+	scripts/run_bench.sh workload decode
 	scripts/run_latency.sh
-	$(PYTHON) scripts/check_targets.py --def $(BUILD)/6_final.def
+	$(PYTHON) scripts/check_targets.py --def $(BUILD)/6_final.def --signoff-report build/signoff/ice/report.json
+	tools/equiv.sh $(BUILD)/6_final.v $(BUILD)/1_synth/stages build/equiv
 
 # CHECKS AND PICTURES
 check: $(BUILD)/3_place.odb
@@ -167,5 +168,3 @@ clean:
 	rm -rf $(BUILD)
 
 include eco/eco.mk
-include eco/decode_error/fix.mk
-include eco/fix.mk

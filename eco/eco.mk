@@ -56,10 +56,16 @@ eco-check: $(BUILD_ECO)/6_final.odb
 	$(PYTHON) scripts/check_supply_freeze.py --base $(BUILD)/6_final.def --eco $(BUILD_ECO)/6_final.def
 
 # SIGN-OFF
+# The committed pin plan is the base's: the ECO's pins are held to ice_eco's
+# by the sign-off's frozen pins and pin order instead.
+ECO_TARGETS := utilization,aspect_ratio,slvt_share,placed_instances_goal,slvt_goal,route_overflow,bench,signoff
+
 eco-signoff: eco-views eco-check
 	signoff run signoff/ice_eco.toml -D base=$(BUILD) -D eco=$(BUILD_ECO) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    --out build/signoff/ice_eco
 	scripts/run_scan_sim.sh $(BUILD_ECO)/6_final.v $(BUILD)/scan_chains.txt build/scan/eco
+	$(PYTHON) scripts/check_targets.py --def $(BUILD_ECO)/6_final.def --signoff-report build/signoff/ice_eco/report.json \
+	    --only $(ECO_TARGETS)
 	tools/equiv.sh $(BUILD_ECO)/6_final.v $(BUILD)/1_synth/stages build/equiv_eco
 
 # PICTURE

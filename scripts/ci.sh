@@ -15,7 +15,13 @@ python3 tests/unit/test_check_clock_freeze.py
 python3 tests/unit/test_pin_order.py
 python3 tests/unit/test_check_sdc_pair.py
 python3 tests/unit/test_check_supply_freeze.py
-python3 tests/unit/test_fix_patch.py
+python3 tests/unit/test_check_signatures.py
+
+step "stage signatures list every file that a stage reads"
+python3 scripts/check_signatures.py
+
+step "elaboration at each LANES: 2 to 4 build, 5 and 6 stop"
+scripts/check_lanes.sh
 
 step "sign-off: lock, design, bench, mutants, coverage"
 signoff run signoff/ice.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function
@@ -25,6 +31,9 @@ scripts/run_xcheck.sh
 
 step "configuration load check at RTL, and on two bad copies of the sequencer"
 scripts/run_cfg_load_check.sh
+
+step "tone port and mapper runs on the RTL, and on the modules before their repair"
+scripts/run_repair_check.sh
 
 step "flow through detailed routing, the timing ECO and fill"
 make final gds check
@@ -51,14 +60,5 @@ step "ECO revision through its reroute, its clock freeze, constraint pair and po
 make eco-final eco-check
 python3 scripts/check_stage.py build/ice_eco/6_final.metrics --checks build/ice_eco/6_final.checks --stage eco_final \
     --margins port --figures cells_added,cells_resized,cells_moved,cells_removed,nets_rerouted
-
-step "metal-only fix on the base: patched copy, its design and bench, the fix stage"
-make fix-src
-signoff run signoff/ice_fix.toml --only design,bench -j 8 --out build/signoff/ci-fix
-make fix-bench-check
-make ice_fix-final ice_fix-check
-python3 scripts/check_stage.py build/ice_fix/6_final.metrics --checks build/ice_fix/6_final.checks --stage fix_final \
-    --margins "" --figures spares_used,nets_rerouted
-ICE_DESIGN=build/fix/design.json tools/equiv.sh build/ice_fix/6_final.v build/fix/1_synth/stages build/equiv_fix
 
 step "done"

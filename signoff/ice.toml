@@ -28,7 +28,7 @@ model = ["tb/models/fakeram7_128x64.sv"]
 [[extra_bench]]
 top = "ice_tb"
 files = ["tb/ice_tb.sv", "tb/clock_gate_check.sv"]
-plusargs = ["+test=workload", "+test=stalls", "+test=mods", "+test=straddle", "+test=pilots", "+test=core_reset", "+test=apb_reset", "+test=cfg_hold", "+test=apb", "+test=limits"]
+plusargs = ["+test=workload", "+test=stalls", "+test=mods", "+test=straddle", "+test=pilots", "+test=core_reset", "+test=apb_reset", "+test=cfg_hold", "+test=apb", "+test=limits", "+test=decode", "+test=handshakes"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

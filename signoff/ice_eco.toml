@@ -27,14 +27,13 @@ start = "$base/6_final.def"
 keep = ["logic", "clock_tree", "outline", "ports", "placement"]
 layers = ["M8", "M9", "V7", "V8"]
 # The SRAMs and every other cell of the base keep their places and
-# orientations, but for the cells that the ECO's timing repair removes: in
-# release 1.2's base an input buffer and a hold buffer
-# (runs/020-spares-and-fix.rst). The power grid
+# orientations, but for the cell that the ECO's timing repair removes: in
+# release 1.3's base an input buffer (runs/023-record-1.3.rst). The power grid
 # below M8 is compared by the project's own check
 # (scripts/check_supply_freeze.py, make eco-check), since the layers M1 to M7
 # also carry the signal wires that the ECO reroutes.
-except = ["input13480", "hold128475"]
-reason = "the ECO's timing repair removes the input buffer input13480 and the hold buffer hold128475, and moves no cell of the base"
+except = ["input13867"]
+reason = "the ECO's timing repair removes the input buffer input13867 and moves no cell of the base"
 
 # Release 1.1 goals: cell area and workload power of the base, held on the ECO too.
 [[goal]]
@@ -45,13 +44,12 @@ max = 21000
 figure = "power_mw"
 max = 280.0
 
-# 3% of the base's 128,208 placed instances (macros and spare cells in,
-# taps and fill out), run 020: 0.03 x 128,208 = 3,846.2 (release 1.1:
-# 3,976 of 132,534).
+# 3% of the base's 132,976 placed instances (macros and spare cells in,
+# taps and fill out), run 023: 0.03 x 132,976 = 3,989.3.
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_resized + cells_moved"
-max = 3846
+max = 3989
 
 [[macro]]
 name = "fakeram_256x128"
@@ -66,7 +64,7 @@ model = ["tb/models/fakeram7_128x64.sv"]
 [[extra_bench]]
 top = "ice_tb"
 files = ["tb/ice_tb.sv", "tb/clock_gate_check.sv"]
-plusargs = ["+test=workload", "+test=stalls", "+test=mods", "+test=straddle", "+test=pilots", "+test=core_reset", "+test=apb_reset", "+test=cfg_hold", "+test=apb", "+test=limits"]
+plusargs = ["+test=workload", "+test=stalls", "+test=mods", "+test=straddle", "+test=pilots", "+test=core_reset", "+test=apb_reset", "+test=cfg_hold", "+test=apb", "+test=limits", "+test=decode", "+test=handshakes"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
