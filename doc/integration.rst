@@ -2,29 +2,23 @@ ICE integration notes
 =====================
 
 ICE is delivered as one hard block, the cell ``ice``, in a die of
-385.776 x 259.2 um. From release 1.2 it ships in two revisions with the
-same cell name, the same ports and the same outline, each with the APB
-decode errors brought in as a metal-only fix:
+385.776 x 259.2 um. It ships in two revisions with the same cell name, the
+same ports and the same outline, both built from the same RTL:
 
-* ``ice_fix``, on the base ``ice``, with the equalized bus on the east edge;
-* ``ice_eco_fix``, on ``ice_eco``, the I/O and pin ECO of the routed base,
-  with the equalized bus on the east end of the north edge and longer LLR
-  and equalized budgets.
+* ``ice``, the base, with the equalized bus on the east edge;
+* ``ice_eco``, the I/O and pin ECO of the routed base, with the equalized bus
+  on the east end of the north edge and longer LLR and equalized budgets.
 
-Take ``ice_eco_fix`` if the top level moves the decoder cluster as planned,
-and ``ice_fix`` if the cluster stays where it is. Each fix has exactly the
-pins, pin order, clock tree and base layers of its start, so its pin order
-is that of ``ice`` or ``ice_eco`` and a top level built for one of those
-takes its fix unchanged; the two starts are still built and signed off, as
-the databases that the fixes are made on. The two are not mixed: the pin
-order, the views and the budgets of one revision go together. The views of
-each revision (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF at SS
-and FF, SDC of each mode, routed database) are built by ``make views`` into
-``build/ice/views``, ``build/ice_eco/views``, ``build/ice_fix/views`` and
-``build/ice_eco_fix/views`` (``make eco-views``, ``make fix-views`` for
-some). Each Liberty view is written in a session with one corner
-loaded, from constraints with no driving cell on any input, the clock
-port included.
+Take ``ice_eco`` if the top level moves the decoder cluster as planned, and
+``ice`` if the cluster stays where it is. Both end an APB access to an
+unmapped address with ``apb_pslverr`` (*ICE interface*, section "Registers").
+The two are not mixed: the pin order, the views and the budgets of one
+revision go together. The views of each revision (GDS, abstract LEF, Liberty
+at SS and FF, netlist, SPEF at SS and FF, SDC of each mode, routed database)
+are built by ``make views`` into ``build/ice/views`` and
+``build/ice_eco/views`` (``make eco-views`` for the ECO alone). Each Liberty
+view is written in a session with one corner loaded, from constraints with no
+driving cell on any input, the clock port included.
 The pin order of each revision is ``doc/pins/ice.csv`` and
 ``doc/pins/ice_eco.csv``, written by ``make pins``. Along each edge the pins
 are counted from west to east (north and south) or from south to north (east
@@ -35,7 +29,24 @@ off; run 012 is the ECO stage built on run 011's routed database. Release
 runs 013 and 014 rebuilt both from the sources on clean checkouts with the
 same layouts; run 014 signed off both at the release bars
 (``runs/014-release.rst``). Release 1.1's figures that differ stand in the
-next section.
+section "Release 1.1".
+
+Size and schedule
+-----------------
+
+The block is built at ``LANES`` = 2. An iteration, a full update pass and its
+equalization pass, then takes 15,914 cycles (bench run ``workload``, figure
+``iteration_cycles``), so one iteration fits in a data symbol of 18,360
+cycles (13.6 us) and two do not. The top level must therefore send one data
+fill with symbol end for each data symbol, carrying the symbol's pilot beats,
+as the bench's workload does. The specification's two-iteration schedule, a
+pilot fill and then a data fill, needs about 25,000 cycles at 2 lanes and
+falls behind on every symbol. Training fields take the specification's
+fills (a packet fill, then training fills, each with symbol end).
+
+The RTL builds at ``LANES`` 2 to 4. At 5 and 6 the smoother writes two H
+words a cycle and the memories have one H write port, so those sizes are not
+built and elaboration stops with an error.
 
 Release 1.2
 -----------

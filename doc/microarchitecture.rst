@@ -165,7 +165,8 @@ Signal                 Direction    Meaning
                                     ``cfg_coef_set``, ``cfg_noise_var``
 =====================  ===========  ===============================================
 
-The mapper copies ``cfg_nss`` and ``cfg_mod`` at the first beat of each fill.
+The mapper stores ``cfg_nss`` and ``cfg_mod`` with each beat as it moves at
+the port, and a fill takes them from its first beat.
 ``fill_end`` is given only once every write of the fill has reached the SRAM.
 
 Resets inside the core

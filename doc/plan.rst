@@ -117,13 +117,17 @@ data tones of a training or packet fill) is also taken as BPSK with zero
 variance, whatever ``MOD`` says.
 
 The mapper counts constellation points of data beats from q = 0, and pilots
-from p = 0, starting at the first beat of a fill. The known bit of the fill's
-first data beat holds for the whole fill. A count above 16 is taken as 16. A
-pilot beat that arrives while a data point or tone is partly gathered drops
-that partial point or tone, and the same holds the other way round. A tone is written when the
-LLRs of all its streams have arrived. The end-of-fill beat drops a partially
-gathered tone, resets both counts and hands the buffer to the sequencer.
-Points past q = 979 and pilots past p = 15 are dropped.
+from p = 0, starting at the first beat of a fill. A fill takes ``NSS`` and
+``MOD`` as they are when its first beat moves at the port. The known bit of
+the fill's first data beat holds for the whole fill, and that beat sets it
+even with count 0. A count above 16 is taken as 16. A pilot beat that arrives
+while a data point or tone is partly gathered drops that partial point or
+tone, and the same holds the other way round. The next LLRs of that kind
+start the same point or tone again, so q and p do not advance. A beat with
+count 0 drops nothing. A tone is written when the LLRs of all its streams have
+arrived. The end-of-fill beat drops a partially gathered tone, resets both
+counts and hands the buffer to the sequencer. Points past q = 979 and pilots
+past p = 15 are dropped.
 
 Soft bits
 ~~~~~~~~~
@@ -182,6 +186,10 @@ buffers of the fill:
   3, 4; wg(s) = rs(W(v(s)) G, 8)
 * c(r,s) = (rs(u_I wg, 7), rs(u_Q wg, 7))
 
+e(r) sums all four streams, whatever the pass's ``NSS``, so a fill mapped
+with more streams than its pass uses (``NSS`` lowered in between) has all of
+its mapped streams in the sum.
+
 G normalizes the correction by the number of streams, which equals the sum of
 abs(x(s))^2 for unit-modulus known symbols. Without it, four orthogonal training
 symbols on four streams give four times the channel.
@@ -195,7 +203,7 @@ the old estimate:
 * H_new = sat(H0 + sat(rs(f, 14 + sh), 18), 16), for I and Q
 
 A tone whose neighbourhood carries no known or decoded symbol (x = 0 and
-w = 0 on every tone within 3) keeps its H.
+w = 0 on every tone within 3) keeps its H0, which is 0 in a packet fill.
 
 A full update pass visits the 996 occupied tones in ascending k. A pilot update
 pass visits, for each pilot p in ascending order, the 7 tones k_p - 3 ... k_p + 3
@@ -253,9 +261,11 @@ buffers (X0, X1), each with the states free, filling, full and in use.
   slot 1023.
 * The mapper fills the free X buffer, X0 first, then alternating. A free
   buffer is first cleared (256 cycles, four banks at once), so the mapper never
-  starts before the clear ends and ``llr_ready`` stays low until then. Every
-  fill therefore starts from mean 0 and variance 128, and a tone that gets no
-  LLRs reads as unknown.
+  opens a fill before the clear ends. ``llr_ready`` stays low until then,
+  apart from the one beat after an end-of-fill beat, which is taken and waits
+  in the port (*ICE interface*, section "LLR port"). Every fill therefore
+  starts from mean 0 and variance 128, and a tone that gets no LLRs reads as
+  unknown.
 * When the oldest full X buffer and the oldest full Y buffer are both present,
   the sequencer runs that fill's passes. The configuration registers are copied
   at the start of each pass. After the last pass, the X buffer is released and
@@ -396,8 +406,11 @@ synchronously.
   them and leave it one edge after. A beat taken at the edge where the reset
   arrives is taken by logic that is not yet in reset.
 * ``rst_n`` resets the whole ``clk`` domain: buffers become free (not
-  cleared), passes stop, H and C keep their contents. During a core reset every
-  APB access to a core resource ends at once with ``apb_pslverr``.
+  cleared), passes stop, H and C keep their contents. The core's copy of
+  ``CTRL``, ``CONFIG`` and ``NOISE`` is reset with it and then loaded again
+  from the registers, those written during the reset included. During a core
+  reset every APB access to a core resource ends with ``apb_pslverr`` after
+  the one wait state of a register access.
 * ``presetn`` resets the ``pclk`` domain only. The core keeps its configuration
   copy and finishes any pass in flight. An APB access that was in flight is
   completed by the core if it had started, and its result is dropped.
