@@ -8,9 +8,13 @@ reading the plan; those rows start with S. Rows that start with L come from
 the layouts of releases 1.0 and 1.1 and changed the RTL. Rows M1 to M8 are
 the review of the plan's release 1.2 section (spare cells and a metal-only
 fix), and rows N1 to N6 what our own review of its detailed design and of
-run 020 found. The table keeps each fault, the fix
-that the specification now carries, and the test or run that covers it.
-Where a cover has not run yet, the last column says so.
+run 020 found. Rows P1 to P4 are faults found in release 1.2's RTL and flow.
+The table keeps each fault, the fix that the specification or the flow now
+carries, and the test or run that covers it. Where a cover has not run yet, the last
+column says so.
+
+Release 1.3 has the APB decode errors in the RTL and builds no fix revision.
+Where an M or N row rests on the metal-only fix, its cover is release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -201,13 +205,16 @@ Where a cover has not run yet, the last column says so.
        longer proved equal to the frozen RTL as the ECO rules ask.
      - serious
      - ``ice_eco`` stays the I/O ECO on ``ice``, proved equal to ``rtl/``.
-       The metal-only fix runs on each shipped database as a revision of its
-       own, ``ice_fix`` on ``ice`` and ``ice_eco_fix`` on ``ice_eco``, each
-       proved equal to the patched copy (``build/fix``).
-     - Sign-off ``equiv`` and ``rtl`` of ``ice_eco`` against ``rtl/`` and of
-       both fixes against the patched copy, with ``tools/equiv.sh`` on each;
-       record runs 021 of all four configurations, and release run 022
-       (SIGNOFF PASS on all four, each final netlist EQUIVALENT to its RTL).
+       In release 1.2 the metal-only fix ran on each shipped database as a
+       revision of its own, ``ice_fix`` on ``ice`` and ``ice_eco_fix`` on
+       ``ice_eco``, each proved equal to the patched copy. In release 1.3 the
+       decode errors are in ``rtl/``, so both revisions carry them and no fix
+       revision is built.
+     - Sign-off ``equiv`` and ``rtl`` of ``ice`` and ``ice_eco`` against
+       ``rtl/``, with ``tools/equiv.sh`` on each, in ``make signoff`` (not yet
+       run on release 1.3). Release 1.2: record runs 021 of all four
+       configurations and release run 022 (SIGNOFF PASS on all four, each
+       final netlist EQUIVALENT to its RTL).
    * - M2
      - Copying the whole fan-in cone of ``apb_pslverr`` takes about 19
        register bits and 25 to 30 gates of types the spare mix lacks,
@@ -245,15 +252,16 @@ Where a cover has not run yet, the last column says so.
      - minor
      - The interface's row now reads ``COEF`` access or ``H_DATA0`` read,
        and a row for the write was added.
-     - Patched bench run ``decode``: an ``H_DATA0`` read during a core reset
-       errs with data 0, a write has no error.
+     - Bench run ``decode`` on ``rtl/``: an ``H_DATA0`` read during a core
+       reset errs with data 0, a write has no error.
    * - M6
      - ``ice_eco``'s ``[frozen] except`` names and its 3% ceiling came from
        release 1.1's layout; the rebuilt base renumbers repair cells.
      - minor
-     - Both were derived again from run 020's base: ``input13480`` and
-       ``hold128475``, 3,846 of 128,208 placed instances.
-     - Sign-off ``frozen`` and ``goals`` of ``ice_eco`` in runs 021 and 022.
+     - Both are derived again from each rebuilt base. Release 1.3's base
+       (run 023) gives ``input13867`` and 3,989 of 132,976 placed instances.
+     - Sign-off ``frozen`` and ``goals`` of ``ice_eco`` in ``make signoff``
+       (not yet run on release 1.3); runs 021 and 022 for release 1.2.
    * - M7
      - Spare flip-flops kept with dont_touch stop the clock tree builder.
      - minor
@@ -265,11 +273,11 @@ Where a cover has not run yet, the last column says so.
        tests, so a bench edit could break the patch unseen until the
        release run.
      - minor
-     - The patches apply with no fuzz, and CI builds the patched copy and
-       runs ``signoff run signoff/ice_fix.toml --only design,bench``.
-     - CI (``scripts/ci.sh``); seen once when the bench gained run
-       ``cfg_hold``: the patch stopped with a failed hunk until it was made
-       again.
+     - The bench change is in ``tb/`` and ``decode`` is one of the design's
+       runs, so no bench patch has to follow ``tb/``. The patches in
+       ``eco/decode_error`` apply at commit ``f9c3474``.
+     - The sign-off's ``bench`` check in CI, which runs ``decode`` on
+       ``rtl/`` with the rest of ``tb/``.
    * - N1
      - The spares sit in the placement from global placement on, and the
        tree came out one level deeper (11 levels, 1,742 buffers). Its repair
@@ -290,18 +298,21 @@ Where a cover has not run yet, the last column says so.
      - The basis is checked on fresh patterns until none contradicts it,
        the mapped patch is checked once more on another set, and the fixed
        netlist must pass the sign-off's equivalence proofs.
-     - ``tests/unit/test_fix_patch.py`` (a wrong patch is rejected, an
-       unchanged design stops the stage); sign-off ``equiv`` of both fixes
-       in runs 021 and 022, and ``rtl`` of both in run 022 (in run 021 it
-       failed on ``ice_fix`` as row N6 says).
+     - Release 1.2: ``tests/unit/test_fix_patch.py`` (a wrong patch is
+       rejected, an unchanged design stops the stage); sign-off ``equiv`` of
+       both fixes in runs 021 and 022, and ``rtl`` of both in run 022 (in run
+       021 it failed on ``ice_fix`` as row N6 says).
    * - N3
      - The patched bench expects ``apb_pslverr`` on reserved addresses in
        the ``apb`` run, so the release 1.1 bench fails on the patched RTL,
        the clock gate bench too if it keeps the old files.
      - minor
-     - Both fix configurations run the patched copy's bench, their clock
-       gate bench included.
-     - ``signoff run signoff/ice_fix.toml --only design,bench`` in CI.
+     - The bench in ``tb/`` expects the errors, and both benches of ``ice``
+       and ``ice_eco`` run it on ``rtl/``, which has them. In release 1.2
+       both fix configurations ran the patched copy's bench, their clock gate
+       bench included.
+     - The sign-off's ``bench``, ``mutants`` and ``coverage`` checks of
+       ``ice`` in CI.
    * - N4
      - One tie cell holds all 38 inputs of its island (76 on the APB
        island, which has two sets). The repair
@@ -333,3 +344,55 @@ Where a cover has not run yet, the last column says so.
      - ``signoff run ... --only rtl`` on each of the three (7 of 7),
        ``ice_eco_fix``'s record run 021 (SIGNOFF PASS), and release run 022
        (``rtl`` 7 of 7 on all four).
+   * - P1
+     - A tone source that offers in every other cycle: ``tone_ready`` fell
+       for one cycle whenever slot 1023 came next, so it was high exactly in
+       the cycles in which the source was low. Slot 1023 never moved, and
+       the passes waiting for the buffer never started (a hang).
+     - serious
+     - ``tone_ready`` stays high while a fill is open. A first beat taken
+       right after slot 1023 waits in the port until the sequencer has
+       switched buffers, and is then written as slot 0 of the next buffer.
+     - Bench run ``handshakes`` (``tone_phase``: sources on even cycles, odd
+       cycles, with phase changes and at full rate, the next symbol's first
+       tone right behind slot 1023, outputs against the model);
+       ``scripts/run_repair_check.sh`` in CI, on which the port before the
+       repair fails (slot 1023 not taken). No pass reads the waiting tone's
+       own data directly.
+   * - P2
+     - A data fill whose first beat waits in the LLR port's two-beat queue
+       while ``CONFIG`` is written with another ``MOD``: the fill took
+       ``NSS`` and ``MOD`` when it opened, not when its first beat moved, so
+       the whole fill was mapped with the new setting.
+     - serious
+     - Each queue entry stores the ``NSS`` and ``MOD`` in force when its
+       beat moved, and a fill takes its first beat's.
+     - Bench run ``handshakes`` (``cfg_fill``: the first beat right behind a
+       pilot fill's end beat, ``CONFIG`` written during the previous fill's
+       equalization pass and again while both soft-symbol buffers hold ended
+       fills, outputs against the model); ``scripts/run_repair_check.sh`` in
+       CI, on which the mapper before the repair gives eq beat mismatches.
+       Only ``MOD`` changes, so the ``NSS`` half is not exercised.
+   * - P3
+     - An edit of ``flow/port_budgets.tcl`` redid no layout stage.
+       ``3_place``, ``4_cts``, ``5_route``, ``5_eco`` and ``6_final`` read it
+       and repair to its budgets, but their signatures did not list it, so a
+       build could keep placements and repairs made to the old budgets. The
+       sign-off's SDC helper, which the constraints source, was not listed
+       either.
+     - minor
+     - The five stages list the budgets file, and every stage that reads the
+       constraints lists the helper.
+     - ``scripts/check_signatures.py`` in CI with its unit test (a file that
+       a stage reads and its signature lacks fails); release run 023.
+   * - P4
+     - ``LANES`` 5 or 6: the smoother has a second H write port with no
+       memory behind it, so it is never acknowledged and its words are never
+       written. An update pass, which ends only with an empty write queue,
+       never ends. Elaboration gave width warnings only.
+     - serious
+     - Elaboration stops with an ``$error`` when the smoother needs more H
+       write ports than the memories have, so the RTL builds at ``LANES`` 2
+       to 4 and not at 5 and 6.
+     - ``scripts/check_lanes.sh`` in CI (2 to 4 elaborate with no error, 5
+       and 6 stop with it).

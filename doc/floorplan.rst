@@ -6,8 +6,8 @@ the north and south core edges and the logic in the spine between them. Data
 enter at the west (tones) and north (LLRs), run east through the fetch, the
 lanes and the smoother, and leave at the east edge. The outline follows from the
 first synthesis of the RTL and is fixed at RTL freeze. The figures below are
-those of the current netlist (108,678 cells after synthesis) and are written by
-``flow/floorplan.py`` into ``build/ice/2_floorplan.json`` on every build.
+those of the frozen RTL, and ``flow/floorplan.py`` writes those of each build
+into ``build/ice/2_floorplan.json``.
 
 Core size
 ---------
@@ -272,13 +272,13 @@ that the pending list does not give.
 Spare cells
 -----------
 
-From release 1.2 the base layout carries islands of spare gates for
-metal-only fixes (``flow/spares.tcl``). They are created right after global
-placement, so that the islands sit where the logic already lies, and the
-detailed placer legalizes them with everything else. Each island has its own
-tie cell (TIELOx1, RVT), which holds every input of the island low, and every
-output is left without a net. The gates and tie cells are marked dont_touch,
-so no later repair sizes, removes or buffers them.
+The base layout carries islands of spare gates for metal-only fixes
+(``flow/spares.tcl``), and release 1.3 makes no fix on them. They are created
+right after global placement, so that the islands sit where the logic already
+lies, and the detailed placer legalizes them with everything else. Each island
+has its own tie cell (TIELOx1, RVT), which holds every input of the island
+low, and every output is left without a net. The gates and tie cells are
+marked dont_touch, so no later repair sizes, removes or buffers them.
 
 Reach
 ~~~~~
@@ -335,7 +335,7 @@ out           5 um west of the output register region,      1        1
 * The spine islands s04 and s10 fall on the coefficient macros and go to the
   nearest rows beside them.
 * The APB island carries two sets, because the decode error fix of release
-  1.2 lands there (review row M2, about seven gates).
+  1.2 was made there (review row M2, about seven gates).
 
 Everything is found by query: the macros by master, the bands by the side of
 the core's middle on which they stand, the channels as gaps between
@@ -385,15 +385,16 @@ The 30 islands hold 31 sets: 496 gates and 30 tie cells, 526 cells of
   next (run 015), some 290 um2 at BUFx2, so the spares must stay well under
   the remaining 110 um2 or so. They take 51.0 um2.
 * Placed instances. The spares add 526 placed instances. Release 1.1's goal
-  of 128,000 is already missed at 132,534.
+  of 128,000 was already missed at 132,534, and the base of run 023 has
+  132,976, spares included.
 
 Trial builds
 ~~~~~~~~~~~~
 
-We built the current head's netlist and floorplan through the final stage
-three times at four threads: without spares (the layout is the same as at
-eight threads, with the figures of runs 018 and 019), with an earlier grid of
-34 islands at a 50 um pitch, and with the islands above. No spare lies on a
+In run 020 we built release 1.2's netlist and floorplan through the final
+stage three times at four threads: without spares (the layout is the same as
+at eight threads, with the figures of runs 018 and 019), with an earlier grid
+of 34 islands at a 50 um pitch, and with the islands above. No spare lies on a
 timed path, and the placements before the timing repair hardly differ (1,689
 and 1,688 endpoints failing setup). The repairs then take different turns, so
 most of the differences below come from the repair and not from the spares.
@@ -416,8 +417,8 @@ router DRC violations             0           0           0
 
 Both builds with spares end with less area and fewer cells, but with less
 setup slack than the release's +10 ps. The routed repair was then given
-threshold swaps and an area price (``flow/eco.tcl``), which took the base
-to +7.7 ps in the flow and +8.4 ps in the sign-off, at 20,200.1 um2 and
+threshold swaps and an area price (``flow/eco.tcl``), which took run 020's
+base to +7.7 ps in the flow and +8.4 ps in the sign-off, at 20,200.1 um2 and
 128,208 placed instances (``runs/020-spares-and-fix.rst``); the setup goal
 stays open. In both the tree came out deeper, the
 padding trim found no register past 15 ps, and the worst paths start again at
@@ -426,14 +427,18 @@ proved equal to the RTL, its scan chains shifted cleanly, and the early
 sign-off checks passed on its placed layout. The whole sign-off was not run
 on either build.
 
+The base of release 1.3 (run 023) keeps the 30 islands. It has 132,976
+placed instances, 526 of them spares, with +8.4 ps of setup and +6.0 ps of
+hold in the flow.
+
 Flip-flops
 ~~~~~~~~~~
 
-We keep no spare flip-flops. A fix of release 1.2 changes the next-state
-logic of registers that already hold the state (review row M2). A spare flop
-would need a clock. Left off the tree it would be an unclocked flop outside
+We keep no spare flip-flops. A metal-only fix such as release 1.2's changes
+the next-state logic of registers that already hold the state (review row
+M2). A spare flop would need a clock. Left off the tree it would be an unclocked flop outside
 the scan chains, and on the tree it would be a clock sink that a metal-only
-fix could not rewire, since the fix revisions freeze the clock tree. With
+fix could not rewire, since a metal-only fix freezes the clock tree. With
 dont_touch it would also stop the tree builder (review row M7). A fix that
 needs a new register is therefore not a metal-only fix.
 

@@ -41,6 +41,9 @@ the bench waits until every expected beat so far has been received and
 bench sends a symbol's 1,024 tones as ``tone_ready`` allows, or at the
 symbol rate where the run asks for it.
 
+A run reads the case of its own name, but for ``handshakes``, which reads
+``tone_phase`` and then ``cfg_fill`` with a core reset between them.
+
 Runs
 ----
 
@@ -78,17 +81,70 @@ Run                     What it shows
                         after it: the registers read their reset values and every later pass
                         runs on the ``CTRL``, ``CONFIG`` and ``NOISE`` taken before the reset
 ``test=apb``            every register and the coefficient window, also while busy and during
-                        a core reset
+                        a core reset; reserved words end with ``apb_pslverr``
 ``test=limits``         a channel near full scale and a tap set with a gain near 6, which
                         saturate the smoothed correction and the new H at both signs, then a
                         data fill of known symbols with ``NOISE`` = 1, which gives SINR 255;
                         LLR beats with count fields of 17 to 31
+``test=decode``         reads and writes at both ends of each unmapped range (0x014, 0x01C,
+                        0x034, 0x7FC) and inside them, back to back with mapped accesses in
+                        both orders, the first access after ``presetn``, writes to every
+                        read-only register (no error), accesses during a core reset
+                        (an ``H_DATA0`` read errs with data 0, a write does not), and
+                        unmapped accesses beside traffic whose outputs are compared; 337
+                        unmapped accesses, each with one wait state (M5)
+``test=handshakes``     ``tone_phase``, then ``cfg_fill``. ``tone_phase`` sends two
+                        symbols with both received-tone buffers free, the first with
+                        ``tone_valid`` high on even cycles, on odd cycles, on alternate
+                        cycles with a phase change every 37 tones, and at full rate, and the
+                        second's first tone in the cycle after slot 1023; ``tone_ready`` may
+                        be low only for 6 cycles after the first symbol's last slot (``FIGURE
+                        tone_close_cycles``). ``cfg_fill`` puts a data fill's first beat
+                        right behind a pilot fill's end beat and writes ``CONFIG`` with
+                        another ``MOD`` once that beat has moved, first during the previous
+                        data fill's equalization pass, then while both soft-symbol buffers
+                        hold ended fills. Outputs and H against the model in both (P1, P2)
 ======================  ======================================================================
 
-The ten runs take 22.0 s together in Verilator, summed from the run logs of
-the sign-off's bench check in the mutation run given under "Mutants". Of
-these, ``cfg_hold`` takes 1.1 s and the nine older runs 20.9 s. The sign-off
-allows 40 s.
+The two parts of ``handshakes`` also run alone as ``test=tone_phase`` and
+``test=cfg_fill`` (``scripts/run_bench.sh tone_phase cfg_fill``). They form
+one run because the sign-off takes at most 12 runs of a bench. Their gaps:
+
+* No pass reads slot 0 or slots 1013 to 1023, so the data of a tone that
+  waits in the port after slot 1023 is not checked directly. A copy of the
+  port with the wait turned off was caught through the rest of the symbol.
+* ``cfg_fill`` changes ``MOD`` only, so the ``NSS`` half of the mapper's
+  stored settings is not exercised.
+* The limit of 6 low cycles is a constant of the bench
+  (``TONE_CLOSE_CYCLES``), not a figure of the specification.
+
+The twelve runs take 30.2 s together in Verilator, summed from the lines of
+one ``scripts/run_bench.sh`` of all twelve on the RTL of release 1.3, build
+not included. That script compiles the clock gate checks in, which the
+sign-off's bench leaves out. Of the 30.2 s, ``handshakes`` takes 3.9 s and
+``decode`` 0.7 s. The sign-off allows 40 s.
+
+Repair check
+~~~~~~~~~~~~
+
+``scripts/run_repair_check.sh`` shows that ``handshakes`` tells the repaired
+tone port and mapper from the modules before their repair. The repairs stand
+as diffs in ``tests/repairs`` (``tone_in.patch``, ``mapper.patch``). The
+script reverse-applies each with no fuzz to a scratch copy of its module and
+runs ``handshakes`` on the design with that copy. It passes only when the run
+passes on ``rtl/`` and fails on each copy with the expected message:
+
+=================  ==========================================================
+Copy               First message
+=================  ==========================================================
+``ice_tone_in``    ``tone slot 1023 of symbol 0 not taken: offered on even
+                   cycles for 64 clk cycles, tone_ready low at every offer``
+``ice_mapper``     ``MISMATCH ... eq beat 1960 (pass 2)``, the first beat of
+                   the reconfigured fill's equalization pass
+=================  ==========================================================
+
+A patch that no longer reverse-applies, or that leaves the module as it is,
+fails the check.
 
 RTL assertions
 --------------
@@ -98,6 +154,16 @@ RTL assertions
 * ``ice_equalizer``: every tone's last beat enters the output register within 24
   cycles of its first operand read, with no back-pressure.
 * ``ice_smoother``: the H write queue never overflows.
+* ``ice``: elaboration stops with an ``$error`` when the smoother needs more H
+  write ports than the memories have, which is the case at ``LANES`` 5 and 6.
+
+``scripts/check_lanes.sh`` elaborates a copy of the RTL at each ``LANES``
+from 2 to 6 in Verilator's lint mode. It requires 2 to 4 to elaborate with
+no error and 5 and 6 to stop with ``LANES N needs 2 H write ports and the
+memories have one``. Verilator reports an ``$error`` of elaboration as a
+warning and still exits with 0, so the script reads the log. A lint run that
+crashes or passes its time-out fails at any size. On the RTL before the stop
+was added, the script failed at 5 and 6.
 
 Clock gate checks
 -----------------
@@ -145,7 +211,7 @@ census            fewer cells carry the checker than there are ``ice_icg`` wrapp
 The sign-off bench must not reach inside the design, so the checks form a
 second bench of the sign-off command (``[[extra_bench]]`` in
 ``signoff/ice.toml``), which compiles ``tb/clock_gate_check.sv`` after
-``tb/ice_tb.sv`` and has nine of its runs, all but ``cfg_hold``. The
+``tb/ice_tb.sv`` and has the same twelve runs. The
 sign-off command counts it for mutants and coverage. The bench and
 gate-level checks keep ``tb/ice_tb.sv`` alone. The gate-level run of release
 1.1::
@@ -155,9 +221,11 @@ gate-level checks keep ``tb/ice_tb.sv`` alone. The gate-level run of release
 passed all 18 items. It has not been repeated with ``cfg_hold``. We ran
 ``cfg_hold`` alone on both netlists of that check (synthesized and final),
 rebuilt with this bench by the check's own build command, from three random
-starts and from all ones, and all eight runs passed. In Verilator or the simulator the checks run when
-``tb/clock_gate_check.sv`` follows ``tb/ice_tb.sv`` in the file list. The
-nine runs of release 1.1 passed in both, and ``cfg_hold`` passes in both.
+starts and from all ones, and all eight runs passed. The gate-level check
+has not run on release 1.3's netlists yet. In Verilator or the simulator the
+checks run when ``tb/clock_gate_check.sv`` follows ``tb/ice_tb.sv`` in the
+file list. The nine runs of release 1.1 passed in both, and ``cfg_hold``
+passes in both. All twelve runs pass with the checks in Verilator.
 
 Each check was seen to fail:
 
@@ -180,12 +248,16 @@ census            in the simulator, the cell binding left out: ``checks bound to
 Mutants
 -------
 
+The figures in this section were measured on release 1.2's RTL, which had
+neither the decode errors nor the repairs of review rows P1 and P2, with
+that release's bench.
+
 The sign-off's mutation check reads the RTL, flattens it into one module
 ``ice`` (``mutants/mutated.v`` in the check's folder) with every mutant
 behind a select, and builds each bench against that module. The draw has not
 moved since the SRAM clock gates of review row L2 (run 018), so the figures
 below compare directly with release run 019. The sign-off refuses
-``--release`` together with ``--only``, so the check of this revision ran as::
+``--release`` together with ``--only``, so the check of release 1.2 ran as::
 
     signoff run signoff/ice.toml --only lock,design,bench,mutants -j 2 --out build/signoff/mutants-c
 
@@ -193,7 +265,7 @@ and the figures of the design's own bench are the ones that it prints as
 binding at a release:
 
 ==========================  =================  =================
-Design bench alone          Run 019            This revision
+Design bench alone          Run 019            Release 1.2
 ==========================  =================  =================
 all modules                 30 of 30 (100%)    30 of 30 (100%)
 control logic               14 of 20 (70.0%)   15 of 20 (75.0%)
@@ -209,7 +281,7 @@ mutation check took 1,295 s at ``-j 2``, against 1,265 s for the same check
 on the nine runs before. The five control survivors left are argued below,
 and none of them changes an output.
 
-The patched copy of release 1.2 (``signoff/ice_fix.toml``) has a draw of its
+The patched copy of release 1.2 (``signoff/ice_fix.toml``) had a draw of its
 own. Its check gave 30 of 30 in all modules and 15 of 20 (75%) in control
 logic with the design's own bench. There the check's proof shows mutant 92
 equivalent and the clock gate bench catches 102, so the control survivors
@@ -253,8 +325,8 @@ mutant 99 itself.
 The configuration load assertion stays beside the bench.
 ``tests/cfg_load_check.sv`` is bound into the sequencer and stops a run when
 the core's configuration copy changes in any cycle but the one after a taken
-word, or differs from the word taken. In Verilator, all ten runs of the
-bench (the nine of release 1.1 and ``cfg_hold``) pass with it on the design. It stops the ``apb`` run of a copy whose
+word, or differs from the word taken. In Verilator, all twelve runs of the
+bench pass with it on the design. It stops the ``apb`` run of a copy whose
 whole configuration loads without a taken word, and the ``workload`` run of
 the noise-variance copy above. ``scripts/run_cfg_load_check.sh`` and CI run
 it. It cannot join the sign-off's bench. The flattened module keeps some
@@ -384,11 +456,12 @@ mutant's ``z_acc`` was 0 at all 30 pass starts. On the unchanged equalizer
 the last assertion fired in ``core_reset``, where ``z_acc`` held 2,269 at a
 pass start after a core reset, as the argument expects. For 113 we kept the
 mutant's ``zero_h`` beside the design's in a scratch copy of the fetch, on the
-eleven runs of the patched copy's bench. The two differed in the ``start``
-cycle of 39 of the 126 pass starts and in no other cycle, no lane was issued
-in any such cycle or three cycles before it, and the previous pass's last
-lane was issued at least 20 cycles before ``start``. This is simulation of
-the bench's traffic only, and the assertions are not kept in the project.
+eleven runs of the bench of release 1.2's patched copy. The two differed in
+the ``start`` cycle of 39 of the 126 pass starts and in no other cycle, no
+lane was issued in any such cycle or three cycles before it, and the
+previous pass's last lane was issued at least 20 cycles before ``start``.
+This is simulation of the bench's traffic only, and the assertions are not
+kept in the project.
 
 Earlier draws
 ~~~~~~~~~~~~~
@@ -417,17 +490,18 @@ Line and branch coverage is measured over all runs together with::
     signoff run signoff/ice.toml --only coverage -j 2 --out build/signoff/coverage-work
 
 and read ``coverage/uncovered.txt`` in that folder. The bar is 90% of the
-lines and 90% of the branches. At ``LANES`` = 2 the figures are:
+lines and 90% of the branches. At ``LANES`` = 2 the figures, measured on
+release 1.2's RTL and bench, are:
 
 ===================================  =======================  ======================
 Runs                                 Lines                    Branches
 ===================================  =======================  ======================
 eight runs, no exclusions            98.4% (1,831 of 1,860)   96.2% (664 of 690)
 nine runs, with the exclusions       100% (1,830 of 1,830)    99.8% (653 of 654)
-both benches, this revision          100% (1,832 of 1,832)    99.8% (654 of 655)
+both benches, release 1.2            100% (1,832 of 1,832)    99.8% (654 of 655)
 ===================================  =======================  ======================
 
-The last row is the coverage run of this revision, with ``--out
+The last row is the coverage run of release 1.2, with ``--out
 build/signoff/verif-coverage``. The clock gate bench adds nothing to it, and
 the design's own bench alone gives the same percentages.
 
@@ -582,6 +656,20 @@ Negative setup or hold slack fails too. A count or a slack that
 ``signoff/pending`` lists as ``STAGE_KEY`` is reported open instead. Run on a
 counts file with three router violations, the script failed on that key.
 
+A layout stage is redone when its signature changes, and the signature hashes
+the files listed for it in the Makefile (and ``eco/eco.mk`` for the ECO).
+``scripts/check_signatures.py`` expands each stage's recipe, follows the
+scripts that it runs and every file that they source or name, and fails,
+naming the stage and the file, when a file that the stage reads is missing
+from its signature. Platform files are left to the tool version. A recipe,
+a function or a source path that it cannot resolve fails too. On the tree it
+passes 10 stages with 93 inputs read. On the Makefile before
+``flow/port_budgets.tcl`` was listed, it failed on that file in
+``3_place``, ``4_cts``, ``5_route``, ``5_eco`` and ``6_final``. Its unit test
+(``tests/unit/test_check_signatures.py``) shows it failing on copies with
+the budgets file, the sign-off's SDC helper or a sourced script left out of a
+signature, a missing sourced file and a stage without a signature.
+
 ``scripts/run_scan_sim.sh NETLIST CHAIN_LIST WORKDIR`` shifts a pseudo-random
 pattern of 2,048 bits into all 16 chains at once, with ``test_mode`` and
 ``scan_en`` high, each chain on its own clock, and checks that it comes out
@@ -604,7 +692,8 @@ ECO checks
 ``make eco-check`` runs three checks of the ECO revision after its stage;
 the sign-off's ``[frozen]`` section keeps logic, the clock tree, the outline,
 the ports, the layers M8, M9, V7 and V8, and the placement of every cell and
-SRAM of the base but the two cells that the ECO's timing repair changes.
+SRAM of the base but the cell that the ECO's timing repair removes
+(``input13867`` in run 023).
 
 * Clock freeze (``scripts/check_clock_freeze.py``): every register's and
   macro's clock arrival, late and early, at SS and at FF, one corner a
@@ -634,38 +723,39 @@ SRAM of the base but the two cells that the ECO's timing repair changes.
   a moved strap, a missing via, a widened rail, a missing net and a DEF
   without special nets, and passing on reordered wires and added cells.
 
-Metal-only fix of release 1.2
------------------------------
+APB decode errors
+-----------------
 
-The APB decode errors of release 1.2 stand in ``eco/decode_error`` as a
-patch to the RTL and one to the bench, applied with no fuzz to a copy in
-``build/fix`` (``make fix-src``), with a design file for that copy. The
-bench patch adds the run ``decode``, listed in the copy's design file, and
-makes the ``apb`` run expect the error on reserved words.
+The decode errors (``apb_pslverr`` on an unmapped word) are in the RTL. The
+run ``decode`` covers them and the ``apb`` run expects them on reserved
+words, both in the sign-off's bench of ``ice`` and ``ice_eco`` and in CI's
+bench check on ``rtl/``. ``make signoff`` runs ``decode`` once more beside the
+workload. On release 1.2's RTL the run fails (``read of 014 ended without
+apb_pslverr``).
 
-* ``decode`` covers reads and writes at both ends of each unmapped range
-  (0x014, 0x01C, 0x034, 0x7FC) and inside them, back to back with mapped
-  accesses in both orders, the first access after ``presetn``, writes to
-  every read-only register (no error), accesses during a core reset
-  (``H_DATA0`` read errs with data 0, ``H_DATA0`` write has none) and
-  unmapped accesses during traffic whose outputs are compared. It checked
-  337 unmapped accesses, each with one wait state.
-* ``make fix-bench-check`` runs ``decode`` on ``rtl/`` and passes only if it
-  fails there (``read of 014 ended without apb_pslverr``); given a run that
-  passes, it stops with "the decode run did not fail on the frozen RTL".
-  Two hand-made boundary mutants of the unmapped decode were caught.
-* The fix stage checks its own difference logic by simulation
-  (``flow/fix_patch.py``): the routed netlist with the mapped patch must
-  agree with the patched synthesis on every register's next state, every
-  clock gate enable, every macro input and every output (scan outputs
-  aside) on a set of patterns that the derivation did not use. Its unit test
-  (``tests/unit/test_fix_patch.py``) shows it finding the one changed
-  register of a small pair of netlists, accepting a right patch, rejecting a
-  wrong one (an OR turned into an AND) and stopping when nothing changed.
-* The proof is the sign-off's: ``equiv`` of each fix's final netlist to the
-  patched synthesis and ``rtl`` to the patched copy, with ``tools/equiv.sh``
-  on the patched copy as well (in CI for ``ice_fix``).
+The metal-only fix flow of release 1.2 (``eco/decode_error``,
+``eco/fix.mk`` with the scripts that it runs, the ``ice_fix`` and
+``ice_eco_fix`` configurations and ``tests/unit/test_fix_patch.py``) stays in
+the tree, but neither the Makefile nor CI runs it. It runs at commit
+``f9c3474``.
 
-CI builds the patched copy and runs ``signoff run signoff/ice_fix.toml
---only design,bench`` on it, so that a change to ``tb/`` that breaks the
-patch shows at once (review row M8).
+Continuous integration
+----------------------
+
+``scripts/ci.sh`` runs, in this order:
+
+#. the tests of the reference model and the unit tests of the check scripts;
+#. the stage signature check and the elaboration check at each ``LANES``;
+#. the sign-off's ``lock``, ``design``, ``bench``, ``mutants`` and
+   ``coverage`` checks of ``ice``;
+#. the four-state check, the configuration load check and the repair check;
+#. the flow through detailed routing, the timing ECO and fill, the GDS and the
+   floorplan check, then the stage check of the final stage's counts and
+   slack against ``signoff/pending``;
+#. the sign-off's early checks on the placed design;
+#. the scan shift through every chain of the final netlist;
+#. the target checks, after the ``workload`` run and the latency runs;
+#. equivalence of the final netlist to the RTL;
+#. the ECO revision through its reroute, its clock freeze, constraint pair
+   and power grid checks, and the stage check of its final stage with its
+   port margins, changed cells and rerouted nets.
