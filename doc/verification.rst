@@ -463,6 +463,51 @@ previous pass's last lane was issued at least 20 cycles before ``start``.
 This is simulation of the bench's traffic only, and the assertions are not
 kept in the project.
 
+The check that CI runs on the release 1.3 RTL has its own draw and numbers.
+It caught 16 of 20 control mutants and left 90, 93, 99 and 109, each of them
+a mutant argued above under another number. Since release 1.2 the RTL has
+changed only in the top, the APB unit, the tone port and the mapper's beat
+slots, which now keep ``NSS`` and ``MOD`` with each beat. We read the four
+again on the current RTL and found no legal input that shows any of them:
+
+* **90** is mutant 90 above, on an unchanged ``ice_residual`` and
+  ``ice_lane``. It differs only during a core reset and in the two cycles
+  after it, before any lane can load ``e_value``. This rests on reasoning
+  alone.
+* **93** is mutant 92 above (``switching`` stuck at 0 where it holds
+  ``tone_bank``). ``idle``, the point unit's busy flag and ``record_count``
+  are as they were, so ``record_count`` is 0 in every switching cycle and the
+  mutant is equivalent. The new beat slots only change where ``fill_nss``
+  and ``fill_mod`` come from. This rests on reasoning and a probe.
+* **99** is mutant 97 above (the ``!fill_open`` term of ``fill_start``
+  removed), not the ``cfg_take`` mutant that ``cfg_hold`` catches. The
+  sequencer is unchanged, and the term is still redundant because an open
+  fill always has its head buffer ``X_ACTIVE``. This rests on reasoning and
+  a probe.
+* **109** is mutant 106 above (``!aux_ack`` stuck at 0 in ``aux_busy``), on
+  an unchanged sequencer and memories. Its repeated acknowledges come at
+  most 4 cycles after the one that finishes the access. The sequencer can
+  take one only in ``ACC_MEMORY`` of a new access, so the synchronized
+  request must have been low and high again by then. After a normal access
+  the request falls only once ``acc_ack`` has crossed to ``pclk``. After a
+  withdrawn one it has been low for the 4 ``pclk`` cycles of ``presetn``
+  (27 ``clk`` cycles at the rated clocks), which would have to fit into the
+  old access's stay in ``ACC_MEMORY`` (at most 6 cycles) and the 2 cycles
+  after it. Only a ``presetn`` shorter than its minimum, or ``pclk``
+  several times faster than ``clk``, could show the mutant. This rests on
+  reasoning and a probe.
+
+The probes were scratch copies of the RTL on the twelve runs of the current
+bench, and none of them is kept. ``record_count`` was 0 in all 211 switching
+cycles. The head buffer was ``X_ACTIVE`` in all 1,081,723 cycles with
+``fill_open``, and the same check with its condition inverted stopped
+``limits`` in its first open fill. Every one of the 673 auxiliary accesses (3 of them
+withdrawn by ``presetn`` in ``apb_reset``) left ``ACC_MEMORY`` in its fifth
+cycle, and the next access reached ``ACC_MEMORY`` at least 65 cycles after
+the previous one finished. On a copy with mutant 109's change the 1,047
+repeated acknowledges came at most 4 cycles after ``aux_req`` fell, and all
+twelve runs passed.
+
 Earlier draws
 ~~~~~~~~~~~~~
 
