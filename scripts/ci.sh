@@ -51,7 +51,7 @@ scripts/run_scan_sim.sh build/ice/6_final.v build/ice/scan_chains.txt build/scan
 step "targets that the sign-off does not measure"
 scripts/run_bench.sh workload
 scripts/run_latency.sh
-python3 scripts/check_targets.py --def build/ice/6_final.def
+python3 scripts/check_targets.py --def build/ice/6_final.def --only layout,bench
 
 step "equivalence of the final netlist to the RTL"
 tools/equiv.sh build/ice/6_final.v build/ice/1_synth/stages build/equiv

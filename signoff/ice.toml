@@ -145,7 +145,3 @@ reason = "Defensive default of the access state machine, which only ever holds i
 module = "ice_apb"
 text = ["if (!acc_ack_sync) begin"]
 reason = "The core drops its acknowledge within about five clk cycles of the request falling. With 6.75 clk cycles to a pclk cycle it is low again before the pclk side leaves its two check cycles, so a new access never waits for it."
-
-[[retimed]]
-registers = ["u_equalizer.beat_data*", "u_equalizer.n_1*", "u_equalizer.n_acc*", "u_equalizer.v_1*", "u_equalizer.v_acc*", "u_smoother.h_new_4*"]
-reason = "the routed timing repair of release 1.2 rebuilds the arithmetic ahead of these registers; the sign-off's equiv check proves every one of them equal to the synthesized netlist, and the equivalence checker proves the final netlist equal to the RTL, but the register comparison with the RTL leaves these 352 unmatched (runs/021-record-1.2.rst)"
