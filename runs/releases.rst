@@ -1,11 +1,75 @@
 Release history
 ===============
 
-The README gives the current release, 1.2 (commit ``f9c3474``, release
-run 022, ``runs/022-release.rst``: ``SIGNOFF PASS`` on ``ice``,
-``ice_eco``, ``ice_fix`` and ``ice_eco_fix``). This page keeps what the
-README said of releases 1.0 and 1.1 when each was signed off, with their
-figures and the runs that made them.
+The README gives the current release. This page keeps what the README said
+of each earlier release when it was signed off, with its figures and the
+runs that made them.
+
+Release 1.2
+-----------
+
+Release 1.2 shipped four revisions: ``ice`` and ``ice_eco`` as in 1.1, and
+``ice_fix`` and ``ice_eco_fix``, which brought the APB decode errors into
+each of them as a metal-only fix on spare cells (``runs/020-spares-and-fix.rst``).
+The fix flow stays in the tree (``eco/decode_error``, ``eco/fix.mk``,
+``eco/fix.tcl``, ``eco/fix_paths.tcl``, ``flow/fix_patch.py``,
+``scripts/fix_design.py``, ``tools/map_spares.tcl``,
+``signoff/ice_fix.toml``, ``signoff/ice_eco_fix.toml``) and runs at commit
+``f9c3474``, where ``make -k signoff SIGNOFF_FLAGS=--release`` rebuilds all
+four (258 minutes in run 022).
+
+Release 1.2 is **signed off**: one ``make -k signoff SIGNOFF_FLAGS=--release``
+on a clean checkout of commit ``f9c3474`` (release run 022,
+``runs/022-release.rst``) gave ``SIGNOFF PASS`` for all four configurations
+(``ice`` 29 passed, ``ice_eco``, ``ice_fix`` and ``ice_eco_fix`` 30 passed
+each) at the release bars, with every own check of ``make signoff``
+passing on each, and final DEFs equal byte for byte to those of the record
+runs 021. What stays open:
+
+* Three release 1.1 goals, listed in ``signoff/pending`` after three
+  attempts each: setup at SS of at least +10 ps (+8.4 ps with the spare
+  cells, +17.5 ps in release 1.1), at most 128,000 placed instances
+  (128,208, of which 526 spare cells) and no global route overflow (40
+  tracks, cleared by detailed routing). The specification's own targets
+  are met.
+* The placed size is 56% over the plan's estimate of about 82,000
+  (``signoff/pending``); the design is neither padded nor cut to meet it.
+* The sign-off's ``rtl`` check reaches 352 datapath registers, whose logic
+  the routed repair rebuilt, only through the ``[[retimed]]`` list, so what
+  they feed rests on its random runs (2,889 of 76,170 compare points); the
+  equivalence checker proves each final netlist equal to its RTL from reset
+  (``tools/equiv.sh``, in ``make signoff``).
+* Control mutants stand at 15 of 20 at the release bars (bar 70%); each
+  survivor has a written argument (``doc/verification.rst``), that of 113
+  on the fixes' draw by reasoning and a bench probe, not a proof.
+
+Targets of the specification against release 1.2's shipped revisions,
+from release run 022 (sign-off reports, and the project's own checks where
+marked; the same figures as the record runs 021):
+
+============================  ===================  =======================  =======================
+Target                        Specification        ``ice_fix``              ``ice_eco_fix``
+============================  ===================  =======================  =======================
+core clock at SS              1.35 GHz (740.7 ps)  setup +8.4 ps            setup +8.6 ps
+worst hold at FF              0                    +6.3 ps                  +6.3 ps
+APB decode errors             ``apb_pslverr`` on   bench run ``decode``     bench run ``decode``
+                              unmapped words
+metal-only change             base layers frozen   frozen 10 of 10          frozen 10 of 10
+                                                   (0 cells, 14 nets)       (0 cells, 14 nets)
+SLVT share                    at most 25%          15.48% (own check)       15.47% (own check)
+SRAM macros                   34                   34                       34
+static IR drop                3% per rail          VDD 1.24%                VDD 1.24%
+power (workload, TT)          none                 159.8 mW (estimate)      159.9 mW (estimate)
+placed instances              about 82,000         128,208 (own count,      128,273 (own count,
+                                                   open)                    open)
+LLR beat to write             12 cycles            11 (own check)           11 (own check)
+iteration_cycles x LANES      at most 36,720       31,828                   31,828
+DRC (deck, 203 windows)       no marker            0 outside stock rules    0 outside stock rules
+============================  ===================  =======================  =======================
+
+Power figures rest on the specification's 3.5 mW for each SRAM and on the
+kit's typical-only SRAM views, so they are estimates, as are the timing
+figures of paths that touch an SRAM.
 
 Releases 1.0 and 1.1
 --------------------
