@@ -47,3 +47,5 @@ run,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,synth_cells,pla
 022-release (ECO fix),2,fix_final,0.0078,0.000,0.0063,,0,20206.8,109100,128273,15.47,0,,,
 023-record,2,final,0.0084,0.000,0.0060,36,0,20719.8,109358,132976,14.01,0,136.9,169.5,158.9
 023-record (ECO),2,eco_final,0.0084,0.000,0.0060,,0,20726.5,109358,133042,14.00,0,32.9,13.6,13.0
+024-release,2,final,0.0084,0.000,0.0060,36,0,20719.8,109358,132976,14.01,0,136.9,169.5,158.9
+024-release (ECO),2,eco_final,0.0084,0.000,0.0060,,0,20726.5,109358,133042,14.00,0,32.9,13.6,13.0
