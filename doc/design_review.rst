@@ -211,8 +211,8 @@ Where an M or N row rests on the metal-only fix, its cover is release 1.2's.
        decode errors are in ``rtl/``, so both revisions carry them and no fix
        revision is built.
      - Sign-off ``equiv`` and ``rtl`` of ``ice`` and ``ice_eco`` against
-       ``rtl/``, with ``tools/equiv.sh`` on each, in ``make signoff`` (not yet
-       run on release 1.3). Release 1.2: record runs 021 of all four
+       ``rtl/``, with ``tools/equiv.sh`` on each, in ``make signoff``: record
+       runs 023 (SIGNOFF PASS on both) and release run 024. Release 1.2: record runs 021 of all four
        configurations and release run 022 (SIGNOFF PASS on all four, each
        final netlist EQUIVALENT to its RTL).
    * - M2
@@ -260,8 +260,9 @@ Where an M or N row rests on the metal-only fix, its cover is release 1.2's.
      - minor
      - Both are derived again from each rebuilt base. Release 1.3's base
        (run 023) gives ``input13867`` and 3,989 of 132,976 placed instances.
-     - Sign-off ``frozen`` and ``goals`` of ``ice_eco`` in ``make signoff``
-       (not yet run on release 1.3); runs 021 and 022 for release 1.2.
+     - Sign-off ``frozen`` (10 of 10) and ``goals`` (78 of 3,989) of
+       ``ice_eco`` in record run 023 and release run 024; runs 021 and 022
+       for release 1.2.
    * - M7
      - Spare flip-flops kept with dont_touch stop the clock tree builder.
      - minor
@@ -384,7 +385,8 @@ Where an M or N row rests on the metal-only fix, its cover is release 1.2's.
      - The five stages list the budgets file, and every stage that reads the
        constraints lists the helper.
      - ``scripts/check_signatures.py`` in CI with its unit test (a file that
-       a stage reads and its signature lacks fails); release run 023.
+       a stage reads and its signature lacks fails); the layouts of record run
+       023 and release run 024 are built with the repaired signatures.
    * - P4
      - ``LANES`` 5 or 6: the smoother has a second H write port with no
        memory behind it, so it is never acknowledged and its words are never

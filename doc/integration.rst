@@ -48,6 +48,39 @@ The RTL builds at ``LANES`` 2 to 4. At 5 and 6 the smoother writes two H
 words a cycle and the memories have one H write port, so those sizes are not
 built and elaboration stops with an error.
 
+Release 1.3
+-----------
+
+Release 1.3 keeps the ports, outline, pin order, budgets and spare islands
+of 1.2, and both revisions are laid out again from the RTL that carries the
+decode errors and the repairs of the tone port and the mapper (*ICE
+interface*, sections "Tone port" and "LLR port"). The figures that differ
+from release 1.2, from the flow's final databases of run 023 (SS late, FF
+early; slack at each revision's own budgets):
+
+=====================================  ==============  ==============
+Figure (flow)                          Release 1.2     Release 1.3
+=====================================  ==============  ==============
+``clk`` registers, mean, SS            365.2 ps        372.1 ps
+``clk`` registers, range, SS           349.7 to 385.2  349.3 to 390.6
+``clk`` registers, mean, FF            197.9 ps        200.9 ps
+SRAM pins ahead of the ``clk`` mean,   46.9 to 64.1    47.9 to 76.4
+SS
+SRAM pins ahead of the ``clk`` mean,   24.9 to 38.3    20.1 to 43.2
+FF
+base: LLR inputs, setup                +131.4 ps       +136.9 ps
+base: ``llr_ready``, setup             +181.8 ps       +174.1 ps
+base: equalized outputs, setup         +170.0 ps       +169.5 ps
+base: ``eq_ready``, setup              +125.6 ps       +158.9 ps
+ECO: LLR inputs, setup / hold          +27.4 / +12.6   +32.9 / +13.2
+ECO: ``llr_ready``, setup / hold       +77.8 / +80.6   +70.3 / +99.9
+ECO: equalized outputs, setup / hold   +12.3 / +59.7   +13.6 / +50.0
+ECO: ``eq_ready``, setup / hold        +14.1 / +49.1   +13.0 / +52.0
+=====================================  ==============  ==============
+
+The ``clk`` mean is 6.9 ps later than release 1.2's, so a top level
+balanced to 1.2 must take the new mean from the views of 1.3.
+
 Release 1.2
 -----------
 

@@ -12,8 +12,8 @@ through the LLR port and turn into soft symbols for the next iteration.
 The block is the sign-off level ``ice``, built in ASAP7 for 1.35 GHz at the SS
 corner (0.63 V, 100 C). Its size parameter is ``LANES`` in the package
 ``ice_pkg`` (2 to 6, planned at 4). Port and register details are in
-*ICE interface* (``doc/interface.rst``); the faults found in the plan and their
-cover are in *ICE design review*.
+*ICE interface*; the faults found in the plan and their cover are in *ICE
+design review*.
 
 Normal operation
 ----------------

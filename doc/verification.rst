@@ -221,8 +221,10 @@ gate-level checks keep ``tb/ice_tb.sv`` alone. The gate-level run of release
 passed all 18 items. It has not been repeated with ``cfg_hold``. We ran
 ``cfg_hold`` alone on both netlists of that check (synthesized and final),
 rebuilt with this bench by the check's own build command, from three random
-starts and from all ones, and all eight runs passed. The gate-level check
-has not run on release 1.3's netlists yet. In Verilator or the simulator the
+starts and from all ones, and all eight runs passed. On release 1.3's
+netlists the gate-level check of ``ice_eco``'s record run 023 passed 24 of
+24 items, all twelve runs on the synthesized and the final netlist from
+three random starts and from all ones. In Verilator or the simulator the
 checks run when ``tb/clock_gate_check.sv`` follows ``tb/ice_tb.sv`` in the
 file list. The nine runs of release 1.1 passed in both, and ``cfg_hold``
 passes in both. All twelve runs pass with the checks in Verilator.
@@ -464,8 +466,14 @@ This is simulation of the bench's traffic only, and the assertions are not
 kept in the project.
 
 The check that CI runs on the release 1.3 RTL has its own draw and numbers.
-It caught 16 of 20 control mutants and left 90, 93, 99 and 109, each of them
-a mutant argued above under another number. Since release 1.2 the RTL has
+It caught 30 of 30 over all modules and 16 of 20 control mutants, and left
+90, 93, 99 and 109, each of them a mutant argued above under another
+number. The record runs 023 of both revisions gave the same. At the release
+bars the clock gate bench does not count, so 104 (``start_1`` inverted in
+the enable of the equalizer's z accumulator gate, which only the clock gate
+bench sees) survives as well and the design bench alone catches 15 of 20.
+The three control mutants in the tone port's new wait logic (91, 97 and
+107) are caught. Since release 1.2 the RTL has
 changed only in the top, the APB unit, the tone port and the mapper's beat
 slots, which now keep ``NSS`` and ``MOD`` with each beat. We read the four
 again on the current RTL and found no legal input that shows any of them:
@@ -544,6 +552,7 @@ Runs                                 Lines                    Branches
 eight runs, no exclusions            98.4% (1,831 of 1,860)   96.2% (664 of 690)
 nine runs, with the exclusions       100% (1,830 of 1,830)    99.8% (653 of 654)
 both benches, release 1.2            100% (1,832 of 1,832)    99.8% (654 of 655)
+both benches, release 1.3 (run 023)  100% (1,836 of 1,836)    99.8% (655 of 656)
 ===================================  =======================  ======================
 
 The last row is the coverage run of release 1.2, with ``--out
